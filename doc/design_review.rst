@@ -1,0 +1,151 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements, by working
+concrete cases through it: area and pin counts against the floorplan, timing
+budgets across boundaries and corners, the clock and power plans, and the
+design's own hazards. A second review of the plan found the cases R-1 to R-5.
+Each finding below has its failing case, its severity, the fix and the test or
+run that covers it. Bench runs are named by their plusargs (``test=NAME``) in
+``design.json``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Slots started only with an input beat, so the census padding rows and
+       the warp look-ahead never ran: the last beats of every band, and the last
+       band of a frame, waited for the next input.
+     - high
+     - ``frame_ctrl`` runs flush slots from a band's last input beat until its
+       last output beat is in the output buffer.
+     - ``test=band_alone``, ``test=frame_alone``
+   * - DR-2
+     - A toggle crossing carries only parity, so a reset of one domain alone
+       made the core take the register defaults, or an old commit, as a new
+       commit.
+     - high
+     - Four-phase level request and acknowledge whose idle state is each side's
+       reset state, with the payload held while the request is high and no shadow
+       write or commit while a transfer is open (see also R-5).
+     - ``test=core_reset_even``, ``test=core_reset_odd``, ``test=reg_reset``
+   * - DR-3
+     - Along the south row, 12 macros, six pin channels and the south pin gap
+       made 248 to 260 um, and 11 east macros needed three columns, 310 to 326 um
+       in all against about 300.
+     - high
+     - A middle macro row for the backpointer banks, the seam store and the
+       census line macros, and one east column for the pixel-delay pair and the
+       previous-disparity macro.
+     - first floorplan (runs/placement.rst)
+   * - DR-4
+     - With 29 macros clocked every cycle at 1.345 pJ an edge, an M8/M9 mesh fed
+       at one point a bump drops 4 to 5%.
+     - high
+     - Sources on the M9 straps under each 16 um bump pad, a grid sized for
+       3 W/mm2, clocks gated on idle macros.
+     - the ir check of the first full sign-off run
+   * - DR-5
+     - A commit applied at a band start reached pixels of the previous band still
+       in the pipeline and its traceback.
+     - medium
+     - Each stage group copies the settings at the band-start marker, and the
+       traceback latches its band's height and index (see also R-3).
+     - ``test=commits``
+   * - DR-6
+     - The left path's range minimum comes from two pixels back, so L(x, d) falls
+       below zero; a floor erases the P1 preference and unsigned saturation turns
+       the best disparity into the worst.
+     - medium
+     - The left path is signed and two bits wider, with no floor, and the path
+       sum is widened to match. With the offset fix of R-1 it goes below zero
+       only for P2 < 24, and then by at most 24.
+     - ``model/check_range.py``, ``test=left_negative``
+   * - DR-7
+     - No ASAP7 scan flop has an asynchronous reset, and registers behind
+       slot-gated clocks kept old or unknown values through a core reset.
+     - medium
+     - Every clock gate opens while its domain's synchronized reset is
+       asserted, and the least reset length is four cycles.
+     - ``test=core_reset_even``, ``test=core_reset_odd``, four-state simulation
+   * - DR-8
+     - A band height that is not a multiple of 8 left a cell row without a seam,
+       which the next frame read.
+     - medium
+     - ``HEIGHT`` counts cell rows of 8 (1 to 480), and a change of height
+       clears every stored-seam flag (see also R-4).
+     - ``test=heights``, the long run ``tall``
+   * - DR-9
+     - An RVT tree over 330 um reaches about 385 ps, and a trunk with the tree
+       built below its taps left 84 ps of skew.
+     - medium
+     - LVT flops and clock buffers, a tree built from the root with a skew bound,
+       and a trial tree on the first placement.
+     - trial clock tree (runs/placement.rst), ``scripts/clock_report.tcl``
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R-1
+     - The left path's P2 term compared m(x-2), on the scale of L(x-2), with
+       L(x-1), from which m(x-3) had already been subtracted. With P2 = 32 and
+       a repeating cost pattern the term fell to 0 at pixel 13 and every
+       disparity took it, so the path lost its history.
+     - high
+     - The subtracted amount is s(x) = m(x-2) - s(x-1), cleared at each row
+       start, and s(x) replaces m in both the P2 term and the subtraction. The
+       unnormalised offset then equals the minimum two pixels back exactly.
+     - ``model/check_range.py``; the model and RTL share the recurrence, and
+       ``test=left_negative`` checks the RTL against it
+   * - R-2
+     - The view difference for the seam used views warped toward the old seam,
+       so away from the old seam it compared points that did not correspond and
+       held the new seam near the old one.
+     - medium
+     - The seam cost takes its own samples, each view shifted by the full half
+       disparity at every column.
+     - ``test=workload`` (two frames, a stored seam in the second)
+   * - R-3
+     - A commit captured between a band's first beat and the arrival of its
+       band-start marker at a later stage group gave that band mixed settings.
+     - medium
+     - The captured configuration is held as pending and copied into the active
+       configuration only at a band's first input beat; every stage group copies
+       only from the active configuration.
+     - ``test=commits`` (a commit a few slots after a band start)
+   * - R-4
+     - After a height change, the last band of the old height could finish its
+       traceback after the flags were cleared and mark a short seam as stored.
+     - medium
+     - Flags are cleared when the new height takes effect at a band start, the
+       next band starts only after the previous traceback has ended, and a
+       traceback sets its flag only when its latched height is the height in
+       force.
+     - ``test=heights``
+   * - R-5
+     - A core reset between the core's acknowledge and its sampling on
+       ``reg_clk`` left the request high with no rise for the receiver to see,
+       which locked the configuration path.
+     - medium
+     - A receiver acts on a request that is high while its own acknowledge is
+       low, including one already high when its reset ends; the held payload
+       makes a repeated capture harmless.
+     - ``test=reg_reset`` (a core reset right after the acknowledge)

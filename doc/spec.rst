@@ -1,0 +1,427 @@
+eboli-seam specification
+========================
+
+eboli-seam is the parallax seam unit of a twelve-lens 360 camera SoC. It takes
+one overlap band at a time, 256 pixels wide and up to 3,840 rows tall, as two
+projected views in raster order. It computes a disparity for every pixel of the
+left view by semi-global matching (SGM), finds a seam of least depth change
+through the band, and blends the two views across the seam found for the same
+band in the previous frame. The block is one flat level, ``eboli_seam``, on
+ASAP7 with a 1.25 GHz core clock ``clk`` and a 200 MHz register clock
+``reg_clk``.
+
+The ports, registers and transfer rules are in the interface description
+(interface.rst). This document gives the function bit for bit, the pipeline
+that implements it, the memories, the floorplan and the clocking. The
+reference model in ``model/`` follows this document exactly.
+
+Parameters and notation
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Value
+     - Meaning
+   * - ``SEARCH_RANGE`` (D)
+     - 64 (32 to 80, steps of 8)
+     - candidate disparities 0 to D-1
+   * - W
+     - 256
+     - band width in pixels
+   * - Hc
+     - 1 to 480
+     - band height in cell rows of 8 pixel rows (register ``HEIGHT``)
+   * - H
+     - 8 Hc
+     - band height in pixel rows
+
+A pixel of a view is 20 bits: luma Y [7:0], Cb [13:8] and Cr [19:14]. The left
+view is the reference. Coordinates (x, y) count from the band's first column
+and row, with 0 <= x < 256 and 0 <= y < H. ``>>`` is an arithmetic shift right
+(floor), ``clamp(v, a, b)`` is min(max(v, a), b), and all divisions are stated
+with their rounding.
+
+Function
+--------
+
+Census transform
+~~~~~~~~~~~~~~~~
+
+Each view's luma is transformed with a 5x5 census window centred on (x, y). The
+24 neighbours are taken in raster order of the window (row offset -2 to +2,
+then column offset -2 to +2, the centre skipped), and neighbour n gives bit n of
+the census word (bit 0 is offset (-2, -2), bit 23 is offset (+2, +2)). The bit
+is 1 when the neighbour's luma is strictly less than the centre's luma. A
+neighbour outside the band (column outside 0 to 255 or row outside 0 to H-1)
+gives 0.
+
+The census unit also gives the left view's horizontal luma gradient of the
+centre, ``grad = |Y(x+1, y) - Y(x-1, y)|`` (8 bits), where a neighbour outside
+the band takes the centre's luma. It is carried to the aggregation array for the
+late change and is not used by the present function.
+
+Matching cost
+~~~~~~~~~~~~~
+
+For every pixel and every disparity d in 0 to D-1::
+
+   C(x, y, d) = popcount(censusL(x, y) XOR censusR(x - d, y))
+
+where ``censusR(x - d, y)`` is taken as 0 when x - d < 0. C is 0 to 24 (5 bits).
+
+Path aggregation
+~~~~~~~~~~~~~~~~
+
+Four paths are aggregated: left (from (x-1, y)), upper-left (from
+(x-1, y-1)), up (from (x, y-1)) and upper-right (from (x+1, y-1)). P1 and P2
+are the values of the registers ``P1`` (0 to 255) and ``P2`` (0 to 231).
+
+Upper paths. For r in upper-left, up and upper-right, with p the pixel that the
+path comes from::
+
+   Lr(x, y, d) = C(x, y, d) + min( Lr(p, d),
+                                   Lr(p, d-1) + P1,
+                                   Lr(p, d+1) + P1,
+                                   Mr(p) + P2 ) - Mr(p)
+   Mr(p) = min over k of Lr(p, k)
+
+Terms at d-1 < 0 or d+1 > D-1 are left out. When p lies outside the band (the
+first row of the band, column -1 or column 256), ``Lr(x, y, d) = C(x, y, d)``.
+Since every term of the minimum is at least Mr(p) and at most Mr(p) + P2, Lr is
+0 to 24 + P2, which is at most 255, and is stored in 8 bits unsigned.
+
+Left path. The left path closes its loop within one pixel slot, so its range
+minimum is taken from two pixels back. The subtracted amount s(x) is that
+minimum moved onto the scale of L(x-1)::
+
+   L(0, y, d) = C(0, y, d)
+   s(0) = 0,  s(1) = 0
+   s(x) = m(x-2) - s(x-1)                      x >= 2
+   m(x) = min over k of L(x, y, k)
+   L(x, y, d) = C(x, y, d) + min( L(x-1, y, d),
+                                  L(x-1, y, d-1) + P1,
+                                  L(x-1, y, d+1) + P1,
+                                  s(x) + P2 ) - s(x)      x >= 1
+
+With St(x) the sum of all amounts subtracted up to x, St(x) equals the
+unnormalised minimum at x-2, so the P2 term always compares values of one
+scale. The range follows:
+
+* upper bound: the P2 term bounds the minimum, so L <= 24 + P2 <= 255;
+* lower bound: L(x, d) >= min(M(x-1) - M(x-2), P2) on the unnormalised scale,
+  and M(x-1) - M(x-2) >= min(0, P2 - 24), so L >= 0 when P2 >= 24 and
+  L >= P2 - 24 >= -24 otherwise.
+
+The left path is therefore held as a 10-bit signed value, two bits wider than
+the stored paths, with no floor or clamp. The model asserts the range [-24, 255]
+over long random rows at P2 = 0, 8, 23 and 231. s(x) is 0 to 255 when
+P2 >= 24 and within [-24, 255] otherwise, and is held as a 10-bit signed value.
+s(x) is cleared at every row start.
+
+Path sum. ``S(x, y, d) = L + L_ul + L_u + L_ur`` is -24 to 1020 and is held as
+an 11-bit signed value.
+
+Disparity selection
+~~~~~~~~~~~~~~~~~~~
+
+* ``dmin`` is the least d with the smallest S (ties go to the lower d), and
+  ``best = S(dmin)``.
+* ``second`` is the smallest S over all d outside dmin-1 to dmin+1.
+* The pixel is valid when ``16 * (second - best) >= U * max(best, 0)``, with U
+  the register ``UNIQUENESS`` (0 to 63). U = 0 accepts every pixel.
+* Refinement: for 0 < dmin < D-1, with a = S(dmin-1), b = S(dmin) and
+  c = S(dmin+1), ``den = a + c - 2b`` (0 to 2,088) and
+  ``q = floor(8 |a - c| / den)`` (0 to 8), ``frac = sign(a - c) * q``. When
+  dmin is 0 or D-1, or den is 0, frac is 0.
+* The disparity is ``disp = 16 dmin + frac``, 12 bits unsigned in 8.4 format
+  (0 to 16(D-1) + 8), or ``12'hFFF`` for an invalid pixel.
+
+Because b is the minimum, |a - c| <= den, so q never exceeds 8 and disp never
+goes below 0.
+
+Warp and blend
+~~~~~~~~~~~~~~
+
+The seam column of the pixel's cell row comes from the previous frame's seam
+of the same band (seam store, below). With c the stored seam cell column,
+``sc = 4c + 2``. When the band has no stored seam, ``sc = 128``.
+
+With ``e`` the pixel's disparity (0 for an invalid pixel), R the register
+``RAMP`` (0 to 7) and F the register ``FEATHER`` (0 to 7)::
+
+   dist = |x - sc|
+   k    = max(0, 16 - ((16 dist) >> R))          0 to 16
+   h    = (e * k) >> 5                           shift in 1/16 pixel
+   posL = 16 x + h                               left view sample
+   posR = 16 x - h                               right view sample
+
+A sample at position pos (in 1/16 pixel) of a view is, per channel (Y, Cb, Cr
+separately)::
+
+   i = pos >> 4,  f = pos & 15
+   v = (P(clamp(i, 0, 255)) * (16 - f) + P(clamp(i + 1, 0, 255)) * f + 8) >> 4
+
+where P is the view's channel on the same row. The feather weight and the
+output pixel are::
+
+   t   = x - sc
+   a   = clamp(8 + ((16 t) >> (F + 1)), 0, 16)
+   out = (WL * (16 - a) + WR * a + 8) >> 4       per channel
+
+where WL and WR are the left and right samples. West of the seam the left view
+dominates. The stitched output word is ``{disp[11:0], Cr, Cb, Y}``.
+
+Since e <= 16(D-1) + 8 and k <= 16, h <= 8D - 4, so every sample lies within
+D/2 columns of x. A window of D+1 columns centred on x covers both views.
+
+Seam cost
+~~~~~~~~~
+
+The seam cost uses samples that do not depend on the old seam: each view is
+shifted by the full half disparity, ``hs = e >> 1``, at every column::
+
+   vdiff = |YL(16 x + hs) - YR(16 x - hs)|           luma samples as above, 0 to 255
+   g     = |e - e(x-1, y)| + |e - e(x, y-1)|         e(x-1) = e at x = 0, e(y-1) = e at y = 0
+   p     = vdiff + (min(g, 255) >> G)                0 to 510
+
+G is the register ``GSHIFT`` (0 to 3). The cell of pixel (x, y) is column
+``x >> 2`` (0 to 63) and row ``y >> 3``. A cell's cost is the sum of p over its
+32 pixels, 0 to 16,320 (14 bits).
+
+Seam search and traceback
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Dynamic programming runs down the cell rows r = 0 to Hc-1 of the band::
+
+   E(-1, c) = 0
+   E(r, c)  = cost(r, c) + min over c' in {c-1, c, c+1}, 0 <= c' <= 63, of E(r-1, c')
+
+E is at most 480 x 16,320 and is held in 23 bits unsigned. Ties go to c, then
+c-1, then c+1. The backpointer ``bp(r, c)`` is 0, 1 or 2 for c' = c-1, c, c+1.
+
+Traceback starts at the least c with the smallest E(Hc-1, c), and runs up::
+
+   seam(Hc-1) = argmin
+   seam(r-1)  = seam(r) + bp(r, seam(r)) - 1
+
+Seam store
+~~~~~~~~~~
+
+The seam of band b (0 to 11) is stored as one byte per cell row, entry
+``b * 480 + r`` holding seam(r) (0 to 63). Eight entries form a 64-bit word
+(entry i in bits [8(i mod 8)+7 : 8(i mod 8)]), so word ``(b * 480 + r) >> 3``
+lies in macro ``word >> 8`` at address ``word & 255``. Entries of a partly
+filled last word are written as 0.
+
+Each band has a stored-seam flag. The flag of band b is set when the traceback
+of band b ends and the height that the traceback latched equals the height in
+force. Every flag is cleared by a core reset and when a band starts with a height
+that differs from the previous band's. A band whose flag is clear blends on the
+band centre (sc = 128). The first frame after reset therefore blends on the
+centre.
+
+Band and frame sequencing
+-------------------------
+
+A band is H rows of 256 beats in raster order. The first beat of a band normally
+carries ``in_band_start``, and the first beat of a frame carries
+``in_frame_start`` with it. The core counts beats itself; the markers are
+checked, not obeyed (framing errors are in interface.rst). The band index is 0
+at a band that carries ``in_frame_start``, and one more than the previous
+band's otherwise. After index 11, and after a reset, a band without
+``in_frame_start`` gets index 0 and sets the frame error.
+
+Output beats leave in the same raster order, one for each input beat, with
+``out_band_start`` on a band's first output beat and ``out_frame_start`` with it
+when the band started a frame.
+
+Pixel slots
+~~~~~~~~~~~
+
+The core works in pixel slots of two cycles. ``phase`` toggles every cycle
+after reset. ``in_ready`` can be high only in phase-0 cycles, so at most one
+beat is accepted per slot. A slot starts at the end of a phase-0 cycle when a
+beat is accepted, or when the core runs a flush slot. Cycle A and cycle B of the
+slot follow. Every datapath register and memory of the pipeline advances only in
+cycle A or cycle B of a started slot: memories are read in cycle A and written
+in cycle B. When no slot starts, the whole pipeline holds, so every unit has a
+fixed latency in slots and a stall never splits a read from its write. The
+traceback and the register-port crossings run on every cycle and do not depend
+on slots.
+
+A slot starts only if the output buffer (four beats) can take the beat that the
+slot may deliver. Between the first and last beats of a band the core accepts
+whenever ``in_valid`` is high and the buffer has room.
+
+Flush
+~~~~~
+
+The output of pixel (x, y) depends on input up to (x+2, y+2) for the census and
+on disparities up to D/2 columns to its right for the warp. After a band's last
+input beat the core therefore runs flush slots, with ``in_ready`` low, until the
+band's last output beat is in the output buffer. A flush slot is processed as an
+input beat beyond the band, whose pixels the census masks. The count is the
+pipeline latency ``LAT`` in slots, from the input beat of pixel k (in raster
+order) to the slot in which output beat k enters the buffer:
+
+* 2 rows and 2 columns of census lag: 514 slots;
+* the census, aggregation and selection stages: ``LAT_CENSUS + LAT_MATCH``;
+* the warp's look-ahead of D/2 columns and its own stages: ``LAT_WARP``.
+
+LAT is fixed for a given D and stated by the RTL package (``eboli_pkg``); at
+D = 64 it is about 580 slots, 0.06% of a full-height band.
+
+The first beat of the next band is accepted only after the flush has ended and
+the previous band's traceback has finished (at most 2 Hc + 16 slots after its
+last cell row). Bands therefore never share the pipeline, and a traceback never
+writes the seam store entries of the band being blended.
+
+Configuration
+~~~~~~~~~~~~~
+
+Register writes land in shadow registers on ``reg_clk``. A commit carries the
+shadow values to the core, which holds them as the pending configuration. The
+pending configuration is copied into the active configuration at the first input
+beat of the next band (the beat that starts a band). ``frame_ctrl`` and every
+stage group take their own copy only from the active configuration, when the
+band-start marker reaches them, and the traceback latches its band's height and
+index when the band's last cell row is done. A commit at any time therefore
+applies from the next band start, and a band is never processed with mixed
+settings.
+
+Pipeline
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+     - Memories
+   * - ``reg_port``
+     - register port on ``reg_clk``, shadow registers, commit and status crossings
+     - none
+   * - ``frame_ctrl``
+     - slot timing, beat, row and band counters, flush, configuration, output buffer, framing errors
+     - none
+   * - ``census``
+     - line rows of both views, 5x5 windows, census words, left luma gradient
+     - 2 x 256x32 (four luma rows a word, one macro a view)
+   * - ``agg_tile`` (D/8)
+     - right-census delay, Hamming costs, the four paths and the path sum for eight disparities
+     - 3 x 256x64 path costs (upper-left, up, upper-right), 8 bits a disparity
+   * - ``agg_array``
+     - tiles, memory sequencing, range minima, tile-to-tile terms
+     -
+   * - ``disp_select``
+     - minimum, uniqueness, parabolic refinement
+     - none
+   * - ``warp_blend``
+     - pixel delay, warp window, warp and feather, seam samples
+     - 2 x 256x64 pixel delay (even and odd rows, 40 bits a column)
+   * - ``seam_dp``
+     - disparity gradient, cell costs, dynamic programming, backpointers, traceback, seam store, seam lookup
+     - 1 x 256x32 previous disparity row, 8 x 256x64 backpointers (two banks of four), 3 x 256x64 seam store
+
+Memory map
+~~~~~~~~~~
+
+Every macro is single-port with a one-cycle read. Each is read at most once in
+cycle A and written at most once in cycle B of a slot, at the column address x
+unless stated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Word layout
+     - Access
+   * - census line, one a view (256x32)
+     - luma of rows y-1, y-2, y-3, y-4 in bits [7:0], [15:8], [23:16], [31:24]
+     - read column x, write back the word shifted by one row with row y in [7:0]
+   * - path costs, three a tile (256x64)
+     - Lr of disparity 8t+j in bits [8j+7 : 8j], for tile t
+     - read the previous row's word, write this row's word once no read needs the old one
+   * - pixel delay, even and odd rows (256x64)
+     - left pixel [19:0], right pixel [39:20]
+     - bank y mod 2: read row y-2, write row y
+   * - previous disparity (256x32)
+     - disp of row y-1 in bits [11:0]
+     - read then write at column x
+   * - backpointers, two banks of four (256x64)
+     - bp of cells 32h to 32h+31 of cell row r in word 2r+h, 2 bits a cell; macro = word >> 8
+     - bank = band sequence number mod 2
+   * - seam store, three (256x64)
+     - as under Seam store
+     - read once a pixel row by the seam lookup, written by the traceback
+
+Internal streams
+~~~~~~~~~~~~~~~~
+
+Units pass per-slot streams. Every stream register changes only at the end of
+cycle B (or of cycle A, where the stream says so) of a started slot. A stream
+carries a valid bit, the pixel's column and row, and first and last markers of
+the band, with its payload. Disparities leave ``disp_select`` exactly
+``LAT_MATCH`` slots after the census word of the same pixel leaves ``census``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stream
+     - Payload
+   * - frame_ctrl to census and warp_blend
+     - input beat (40 bits) or flush, column, row, band first and last, frame first
+   * - census to agg_array
+     - censusL, censusR (24 bits each), grad (8 bits)
+   * - agg_array to disp_select
+     - S for every d (11 bits signed each)
+   * - disp_select to warp_blend
+     - disp (12 bits)
+   * - warp_blend to seam_dp
+     - vdiff (8 bits), e (12 bits)
+   * - warp_blend to frame_ctrl
+     - output word (32 bits) and the out markers
+
+The left path's loop closes in exactly two cycles: stage one (cycle A) forms
+the minimum of its four terms, stage two (cycle B) adds the cost and subtracts
+s(x). The range minimum m(x-2) has a whole slot for its tree. The three upper
+paths read the previous row's costs once a slot and have no loop inside a row,
+so each lane of two disparities time-shares one unit per path between cycle A
+and cycle B.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+   * - ``clk``
+     - 0.8 ns
+     - port, south edge centre
+   * - ``reg_clk``
+     - 5.0 ns, asynchronous to ``clk``
+     - port, south edge
+   * - shift
+     - 10 ns on both clock ports
+     - tester
+
+Modes are ``func`` and ``shift``. Setup uncertainty is 3% of each period, hold
+uncertainty 8 ps. Both resets are active low and asynchronous at the pins. Each
+passes a two-flop synchronizer (``sync_cell``) and then acts synchronously,
+because no ASAP7 scan flop has an asynchronous reset. Every clock gate opens
+while its domain's synchronized reset is asserted, so that the reset reaches
+registers that advance only by slots. A reset must be held low for at least four
+cycles of its clock. The crossings between the domains are the commit and the
+status handshakes, each a four-phase level request and acknowledge with its
+payload held stable while the request is high.
+
+Scan: every flop is on one of 16 chains (``scan_in[15:0]`` to
+``scan_out[15:0]``), with separate chains for each clock domain, stitched by
+placement after synthesis. ``scan_en`` drives the test enable of every clock
+gate. The RTL has the scan ports, with ``scan_out`` tied low until the chains
+are stitched.
