@@ -167,7 +167,9 @@ The block counts beats and does not obey the markers. Errors set sticky bits in
    * - ``in_frame_start`` on a beat that is not a band's first
      - frame error; the marker is ignored
    * - a band after index 11, or the first band after reset, without ``in_frame_start``
-     - frame error; the band gets index 0
+     - frame error; the band gets index 0 and starts a frame
+   * - ``in_frame_start`` without ``in_band_start`` on a band's first beat
+     - band error; the frame marker is obeyed
 
 Register port
 -------------
@@ -244,6 +246,10 @@ address not in the table reads 0 and ignores writes.
      - reserved for the gradient threshold of a later revision; reads 0, writes ignored
 
 Reads of ``P1`` to ``GSHIFT`` return the shadow values, not the values in force.
+A write keeps the field's bits and then clamps, so a ``HEIGHT`` write of 0x200
+stores 1 and a ``P2`` write of 0x1FF stores 231. ``STATUS.band`` is the index of
+the last band started, and ``STATUS.frame_count`` counts the bands given index 0
+since the last core reset; a commit with clear leaves it alone.
 
 Commit
 ~~~~~~

@@ -116,8 +116,9 @@ scale. The range follows:
 
 The left path is therefore held as a 10-bit signed value, two bits wider than
 the stored paths, with no floor or clamp. The model asserts the range [-24, 255]
-over long random rows at P2 = 0, 8, 23 and 231. s(x) is 0 to 255 when
-P2 >= 24 and within [-24, 255] otherwise, and is held as a 10-bit signed value.
+over long random rows at P2 = 0, 8, 23 and 231. s(x) is the rise of the
+unnormalised minimum from x-3 to x-2, which the straight path bounds by 24, so
+s(x) lies in [-24, 24] and is held as a 6-bit signed value or wider.
 s(x) is cleared at every row start.
 
 Path sum. ``S(x, y, d) = L + L_ul + L_u + L_ur`` is -24 to 1020 and is held as
@@ -231,7 +232,10 @@ carries ``in_band_start``, and the first beat of a frame carries
 checked, not obeyed (framing errors are in interface.rst). The band index is 0
 at a band that carries ``in_frame_start``, and one more than the previous
 band's otherwise. After index 11, and after a reset, a band without
-``in_frame_start`` gets index 0 and sets the frame error.
+``in_frame_start`` gets index 0 and sets the frame error. Every band that gets
+index 0 starts a frame: its first output beat carries ``out_frame_start`` and it
+counts in ``STATUS.frame_count`` (bands given index 0 since the last core reset,
+modulo 2^16).
 
 Output beats leave in the same raster order, one for each input beat, with
 ``out_band_start`` on a band's first output beat and ``out_frame_start`` with it

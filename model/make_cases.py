@@ -1,0 +1,509 @@
+#!/usr/bin/env python3
+import argparse
+import pathlib
+import shutil
+import sys
+import time
+
+import numpy as np
+
+import eboli_model as model
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+WIDTH = model.WIDTH
+ADDRESS = {"P1": 0x010, "P2": 0x014, "UNIQUENESS": 0x018, "HEIGHT": 0x01C, "FEATHER": 0x020,
+           "RAMP": 0x024, "GSHIFT": 0x028}
+
+
+class Stimulus:
+    def __init__(self, name, purpose):
+        self.name = name
+        self.purpose = purpose
+        self.words = []
+        self.checks = []
+
+    def write(self, register, value):
+        self.words.append((model.OP_WRITE << 60) | (ADDRESS[register] << 32) | (value & 0xFFFFFFFF))
+
+    def commit(self, clear=False):
+        self.words.append((model.OP_COMMIT << 60) | int(clear))
+
+    def drain(self):
+        self.words.append(model.OP_DRAIN << 60)
+
+    def core_reset(self):
+        self.words.append(model.OP_CORE_RESET << 60)
+
+    def reg_reset(self):
+        self.words.append(model.OP_REG_RESET << 60)
+
+    def beats(self, pixels, frame=True, band=True, start=0, stop=None, markers=None):
+        flat = pixels.ravel()
+        stop = len(flat) if stop is None else stop
+        markers = markers or {}
+        for k in range(start, stop):
+            frame_start, band_start = (frame, band) if k == 0 else (False, False)
+            frame_start, band_start = markers.get(k, (frame_start, band_start))
+            self.words.append((int(frame_start) << 41) | (int(band_start) << 40) | int(flat[k]))
+
+    def end(self):
+        self.words.append(model.OP_END << 60)
+
+
+# scenes
+
+def texture(rng, rows, width, grain, contrast, mean):
+    coarse = rng.randint(-contrast, contrast + 1, size=(rows // grain + 2, width // grain + 2))
+    field = np.kron(coarse, np.ones((grain, grain), dtype=np.int64))[:rows, :width]
+    fine = rng.randint(-contrast // 3, contrast // 3 + 1, size=(rows, width))
+    return np.clip(mean + field + fine, 0, 255)
+
+
+def pack(luma, cb, cr):
+    return luma.astype(np.int64) | (cb.astype(np.int64) << 8) | (cr.astype(np.int64) << 14)
+
+
+# textured background plane with foreground objects in front of it
+class Scene:
+    def __init__(self, rng, rows, background=6, margin=96):
+        width = WIDTH + margin
+        self.rng = rng
+        self.rows = rows
+        self.background = background
+        luma = texture(rng, rows, width, 6, 60, 110)
+        # a low-contrast stretch leaves the matcher some doubt
+        luma[:, 30:70] = 100 + (luma[:, 30:70] - 110) // 8
+        self.back = (luma,
+                     np.clip(20 + np.arange(width)[None, :] // 12 + rng.randint(0, 3, size=(rows, width)), 0, 63),
+                     np.clip(32 + texture(rng, rows, width, 16, 12, 0) // 2, 0, 63))
+        self.front = (texture(rng, rows, width, 3, 80, 150),
+                      np.clip(50 + rng.randint(0, 6, size=(rows, width)), 0, 63),
+                      np.clip(10 + rng.randint(0, 6, size=(rows, width)), 0, 63))
+
+    def views(self, objects, noise=2):
+        rows = self.rows
+        x = np.arange(WIDTH)[None, :]
+        y = np.arange(rows)[:, None]
+        left = [layer[:, :WIDTH].copy() for layer in self.back]
+        right = [layer[:, self.background:self.background + WIDTH].copy() for layer in self.back]
+        for cx, cy, rx, ry, disparity in objects:
+            inside_left = ((x - cx) / rx) ** 2 + ((y - cy) / ry) ** 2 <= 1
+            inside_right = ((x + disparity - cx) / rx) ** 2 + ((y - cy) / ry) ** 2 <= 1
+            inside_right = np.broadcast_to(inside_right, (rows, WIDTH))
+            for k in range(3):
+                front = self.front[k]
+                left[k] = np.where(inside_left, front[:, :WIDTH], left[k])
+                shifted = front[:, disparity:disparity + WIDTH]
+                right[k] = np.where(inside_right, shifted, right[k])
+        noise_left = self.rng.randint(-noise, noise + 1, size=(rows, WIDTH))
+        noise_right = self.rng.randint(-noise, noise + 1, size=(rows, WIDTH))
+        left[0] = np.clip(left[0] + noise_left, 0, 255)
+        right[0] = np.clip(right[0] + noise_right, 0, 255)
+        return pack(*left) | (pack(*right) << 20)
+
+
+def scene_band(seed, rows, objects, background=6, noise=2):
+    return Scene(np.random.RandomState(seed), rows, background).views(objects, noise)
+
+
+def plain_band(seed, rows, shift=None):
+    rng = np.random.RandomState(seed)
+    shift = rng.randint(3, 20) if shift is None else shift
+    cx = rng.randint(60, 200)
+    return Scene(rng, rows, shift).views([(cx, rows // 2, 24, max(rows // 3, 4), shift + 12)])
+
+
+# cases
+
+def case_workload():
+    s = Stimulus("workload", "two frames of one 64-row band; sustained throughput and power activity")
+    s.write("HEIGHT", 8)
+    s.commit()
+    scene = Scene(np.random.RandomState(11), 64)
+    first = scene.views([(120, 32, 34, 24, 24), (215, 12, 14, 9, 14)])
+    second = scene.views([(126, 33, 34, 24, 24), (213, 12, 14, 9, 14)])
+    s.beats(first, frame=True)
+    s.beats(second, frame=True)
+    s.drain()
+    s.checks.append(lambda m: check_seams(m, [False, True]))
+    s.checks.append(lambda m: check_seam_matters(m, 1, second))
+    return s
+
+
+def single_band(name, purpose, cell_rows, pixels):
+    s = Stimulus(name, purpose)
+    s.write("HEIGHT", cell_rows)
+    s.commit()
+    s.beats(pixels, frame=True)
+    s.drain()
+    return s
+
+
+def case_stalls():
+    return single_band("stalls", "one 16-row band for input gaps and output back-pressure", 2,
+                       scene_band(21, 16, [(90, 8, 20, 6, 18)]))
+
+
+def case_band_alone():
+    return single_band("band_alone", "one 8-row band that must leave completely without further input", 1,
+                       scene_band(31, 8, [(160, 4, 18, 6, 16)]))
+
+
+def case_frame_alone():
+    s = Stimulus("frame_alone", "a frame of twelve 8-row bands that must leave without further input, "
+                 "then a second frame that blends every band on its stored seam")
+    s.write("HEIGHT", 1)
+    s.commit()
+    for frame in range(2):
+        for b in range(model.BANDS):
+            s.beats(plain_band(100 + 20 * frame + b, 8), frame=(b == 0))
+        s.drain()
+    s.checks.append(lambda m: check_seams(m, [False] * model.BANDS + [True] * model.BANDS))
+    return s
+
+
+def case_commits():
+    s = Stimulus("commits", "settings committed between back-to-back bands, two commits before one band start")
+    s.write("HEIGHT", 0)
+    s.write("P2", 40)
+    s.commit()
+    s.beats(plain_band(201, 8), frame=True)
+    s.write("GSHIFT", 0)
+    s.commit()
+    s.beats(plain_band(202, 8), frame=False)
+    pixels = plain_band(203, 8)
+    s.beats(pixels, frame=False, stop=1024)
+    s.write("FEATHER", 1)
+    s.write("RAMP", 3)
+    s.commit()
+    s.beats(pixels, frame=False, start=1024)
+
+    s.write("FEATHER", 6)
+    s.write("UNIQUENESS", 20)
+    s.commit()
+    s.beats(plain_band(204, 8), frame=True)
+    s.write("P1", 20)
+    s.write("P2", 255)
+    s.commit()
+    s.beats(plain_band(205, 8), frame=False)
+    s.write("GSHIFT", 3)
+    s.write("RAMP", 0)
+    s.commit()
+    s.beats(plain_band(206, 8), frame=False)
+
+    s.write("HEIGHT", 2)
+    s.write("UNIQUENESS", 0)
+    s.commit()
+    s.beats(plain_band(207, 16), frame=True)
+    s.drain()
+    s.checks.append(lambda m: check_seams(m, [False, False, False, True, True, True, False]))
+    s.checks.append(lambda m: check_configs(m, [
+        dict(height=1, p2=40, gshift=2),
+        dict(gshift=0, feather=3, ramp=6),
+        dict(gshift=0, feather=3, ramp=6),
+        dict(feather=6, ramp=3, uniq=20, p1=8),
+        dict(p1=20, p2=231),
+        dict(gshift=3, ramp=0),
+        dict(height=2, uniq=0, p2=231),
+    ]))
+    return s
+
+
+def case_left_negative():
+    s = Stimulus("left_negative", "small P2 and a noisy scene drive the left path below zero")
+    s.write("HEIGHT", 2)
+    s.write("P1", 2)
+    s.write("P2", 4)
+    s.write("UNIQUENESS", 1)
+    s.commit()
+    s.beats(scene_band(41, 16, [(128, 8, 40, 7, 20)], noise=24), frame=True)
+    s.drain()
+    s.checks.append(check_left_negative)
+    return s
+
+
+def case_heights():
+    s = Stimulus("heights", "one cell row, then height 2 for two frames and height 4 from the next frame")
+    s.write("HEIGHT", 1)
+    s.commit()
+    s.beats(plain_band(301, 8), frame=True)
+    s.write("HEIGHT", 2)
+    s.commit()
+    s.beats(plain_band(302, 16), frame=True)
+    s.beats(plain_band(303, 16), frame=False)
+    s.beats(plain_band(304, 16), frame=True)
+    pixels = plain_band(305, 16)
+    s.beats(pixels, frame=False, stop=2000)
+    s.write("HEIGHT", 4)
+    s.commit()
+    s.beats(pixels, frame=False, start=2000)
+    s.beats(plain_band(306, 32), frame=True)
+    s.beats(plain_band(307, 32), frame=False)
+    s.drain()
+    s.checks.append(lambda m: check_seams(m, [False, False, False, True, True, False, False]))
+    s.checks.append(lambda m: check_configs(m, [dict(height=h) for h in (1, 2, 2, 2, 2, 4, 4)]))
+    return s
+
+
+def case_core_reset(odd):
+    name = "core_reset_odd" if odd else "core_reset_even"
+    purpose = "core reset in mid-band after three commits, then a first band without in_frame_start" if odd \
+        else "core reset in mid-band after two commits, then more bands"
+    s = Stimulus(name, purpose)
+    s.write("HEIGHT", 1)
+    if not odd:
+        s.write("P2", 50)
+    s.commit()
+    s.beats(plain_band(401, 8), frame=True)
+    s.write("P2", 30) if odd else s.write("FEATHER", 1)
+    s.commit()
+    s.beats(plain_band(402, 8), frame=False)
+    pixels = plain_band(403, 8)
+    if odd:
+        s.beats(pixels, frame=False, stop=700)
+        s.write("RAMP", 3)
+        s.commit()
+        s.beats(pixels, frame=False, start=700, stop=1700)
+    else:
+        s.beats(pixels, frame=False, stop=1300)
+    s.core_reset()
+
+    # the shadows survive the core reset, so a bare commit restores the old settings
+    if odd:
+        s.write("UNIQUENESS", 10)
+    s.commit()
+    s.beats(plain_band(404, 8), frame=not odd)
+    s.beats(plain_band(405, 8), frame=False)
+    s.beats(plain_band(406, 8), frame=True)
+    s.drain()
+    s.checks.append(lambda m: check_seams(m, [False, False, False, False, False, True]))
+    s.checks.append(lambda m: check_indices(m, [0, 1, 2, 0, 1, 0]))
+    s.checks.append(lambda m: check_status(m, err_frame=odd, err_band=False, frame_count=2))
+    after = dict(height=1, p2=30, ramp=3, uniq=10) if odd else dict(height=1, p2=50, feather=1)
+    s.checks.append(lambda m: check_configs(m, [{}, {}, {}, after, after, after]))
+    return s
+
+
+def case_reg_reset():
+    s = Stimulus("reg_reset", "register-domain reset in mid-band; the active and pending settings stay")
+    s.write("HEIGHT", 1)
+    s.write("P2", 40)
+    s.write("FEATHER", 2)
+    s.commit()
+    s.beats(plain_band(501, 8), frame=True)
+    pixels = plain_band(502, 8)
+    s.beats(pixels, frame=False, stop=900)
+    s.write("P2", 10)
+    s.beats(pixels, frame=False, start=900, stop=1000)
+    s.reg_reset()
+    s.write("HEIGHT", 1)
+    s.beats(pixels, frame=False, start=1000)
+    s.beats(plain_band(503, 8), frame=False)
+    s.commit()
+    s.beats(plain_band(504, 8), frame=False)
+    s.beats(plain_band(505, 8), frame=True)
+    s.drain()
+    kept = dict(height=1, p2=40, feather=2)
+    fresh = dict(model.DEFAULTS.__dict__, height=1)
+    s.checks.append(lambda m: check_configs(m, [kept, kept, kept, fresh, fresh]))
+    s.checks.append(lambda m: check_seams(m, [False, False, False, False, True]))
+    return s
+
+
+def case_errors():
+    s = Stimulus("errors", "framing errors, a thirteenth band and a commit with clear")
+    s.write("HEIGHT", 1)
+    s.commit()
+    s.beats(plain_band(601, 8), frame=True)
+    s.beats(plain_band(602, 8), frame=False, band=False)
+    s.beats(plain_band(603, 8), frame=False, markers={1000: (False, True)})
+    s.beats(plain_band(604, 8), frame=False, markers={777: (True, False)})
+    for b in range(4, model.BANDS):
+        s.beats(plain_band(600 + b + 1, 8), frame=False)
+    s.beats(plain_band(613, 8), frame=False)
+    s.commit(clear=True)
+    s.beats(plain_band(614, 8), frame=False, markers={500: (False, True)})
+    s.drain()
+    s.checks.append(lambda m: check_indices(m, list(range(12)) + [0, 1]))
+    s.checks.append(lambda m: check_clear(m, True, True))
+    s.checks.append(lambda m: check_status(m, err_band=True, err_frame=False, frame_count=2))
+    return s
+
+
+def case_tall():
+    s = Stimulus("tall", "one band at the largest height with the reset settings")
+    s.beats(scene_band(701, 3840, [(100, 1900, 40, 1500, 26), (200, 600, 20, 300, 12)]), frame=True)
+    s.drain()
+    return s
+
+
+CASES = {
+    "workload": case_workload,
+    "stalls": case_stalls,
+    "band_alone": case_band_alone,
+    "frame_alone": case_frame_alone,
+    "commits": case_commits,
+    "left_negative": case_left_negative,
+    "heights": case_heights,
+    "core_reset_even": lambda: case_core_reset(False),
+    "core_reset_odd": lambda: case_core_reset(True),
+    "reg_reset": case_reg_reset,
+    "errors": case_errors,
+}
+
+
+# generator checks
+
+class CaseError(Exception):
+    pass
+
+
+def require(condition, message):
+    if not condition:
+        raise CaseError(message)
+
+
+def check_seams(m, expected):
+    require([b.seam_used for b in m.bands] == expected,
+            f"stored seam use {[b.seam_used for b in m.bands]}, wanted {expected}")
+
+
+def check_configs(m, expected):
+    require(len(m.bands) == len(expected), "band count")
+    for band, fields in zip(m.bands, expected):
+        for key, value in fields.items():
+            require(getattr(band.cfg, key) == value, f"band {band.sequence} {key} = {getattr(band.cfg, key)}, wanted {value}")
+
+
+def check_indices(m, expected):
+    require([b.index for b in m.bands] == expected, f"band indices {[b.index for b in m.bands]}")
+
+
+def check_clear(m, err_band, err_frame):
+    clears = [e for e in m.events if e[0] == "clear"]
+    require(clears and clears[-1][1:] == (err_band, err_frame), f"errors at the clear {clears}")
+
+
+def check_status(m, **fields):
+    for key, value in fields.items():
+        require(getattr(m, key) == value, f"{key} = {getattr(m, key)}, wanted {value}")
+
+
+def check_left_negative(m):
+    low = min(b.stats["left_min"] for b in m.bands)
+    require(low < 0, f"left path never went below zero (minimum {low})")
+
+
+def check_seam_matters(m, sequence, pixels):
+    band = m.bands[sequence]
+    rows = pixels.shape[0]
+    centre = np.full(rows, 128, dtype=np.int64)
+    stored, _, _, _ = model.run_band(pixels, band.cfg, band.seam_column, m.d)
+    plain, _, _, _ = model.run_band(pixels, band.cfg, centre, m.d)
+    differ = int(np.count_nonzero(stored != plain))
+    columns = sorted(set(int(c) for c in band.seam_column))
+    require(differ > rows * 8, f"stored seam changes only {differ} output beats")
+    require(len(columns) > 1, "stored seam is one straight column")
+    band.stats["seam_effect"] = differ
+
+
+# files
+
+def meta_lines(s, m):
+    outputs = sum(b.outputs for b in m.bands)
+    lines = [
+        ("generator", "model/make_cases.py"),
+        ("case", s.name),
+        ("purpose", s.purpose),
+        ("search_range", m.d),
+        ("beats", m.inputs),
+        ("outputs", outputs),
+        ("bands", len(m.bands)),
+        ("core_resets", m.resets),
+        ("heights", " ".join(str(b.cfg.height) for b in m.bands)),
+        ("band_index", " ".join(str(b.index) for b in m.bands)),
+        ("frame_start", " ".join(str(int(b.frame)) for b in m.bands)),
+        ("stored_seam", " ".join(str(int(b.seam_used)) for b in m.bands)),
+        ("band_outputs", " ".join(str(b.outputs) for b in m.bands)),
+        ("err_band", int(m.err_band)),
+        ("err_frame", int(m.err_frame)),
+        ("frame_count", m.frame_count),
+        ("status_band", m.last_index if m.last_index is not None else 0),
+        ("status", f"0x{m.status():08x}"),
+        ("id", f"0x{0xEB050100 | m.d:08x}"),
+    ]
+    for kind, err_band, err_frame in m.events:
+        lines.append(("err_band_at_clear", int(err_band)))
+        lines.append(("err_frame_at_clear", int(err_frame)))
+    for b in m.bands:
+        c = b.cfg
+        lines.append((f"band{b.sequence}",
+                      f"index={b.index} frame={int(b.frame)} height={c.height} p1={c.p1} p2={c.p2} uniq={c.uniq} "
+                      f"feather={c.feather} ramp={c.ramp} gshift={c.gshift} seam={'stored' if b.seam_used else 'centre'} "
+                      f"outputs={b.outputs}{' interrupted' if b.interrupted else ''}"))
+    low = min(b.stats["left_min"] for b in m.bands)
+    lines.append(("left_path_min", low))
+    return [f"{k} = {v}\n" for k, v in lines]
+
+
+def generate(name, build, out):
+    s = build()
+    s.end()
+    d = model.package_search_range()
+    started = time.time()
+    m = model.Model(d)
+    m.run(s.words)
+    elapsed = time.time() - started
+    for test in s.checks:
+        test(m)
+
+    folder = out / name
+    if folder.exists():
+        shutil.rmtree(folder)
+    folder.mkdir(parents=True)
+    heading = f"// generated by model/make_cases.py ({name}), do not edit\n"
+    (folder / "stim.hex").write_text(heading + "".join(f"{w:016X}\n" for w in s.words))
+    (folder / "expect.hex").write_text(heading + "".join(f"{w:016X}\n" for w in m.expect))
+    (folder / "meta.txt").write_text("".join(meta_lines(s, m)))
+    size = sum(p.stat().st_size for p in folder.iterdir())
+    return m, elapsed, size
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("names", nargs="*", help="cases to generate (all short cases by default)")
+    parser.add_argument("--out", type=pathlib.Path, default=ROOT / "tests" / "cases")
+    parser.add_argument("--tall", action="store_true", help="also generate the 480-cell-row case")
+    parser.add_argument("--tall-out", type=pathlib.Path, default=ROOT / "build" / "model" / "cases",
+                        help="folder for the tall case, which is too large to commit")
+    args = parser.parse_args()
+
+    cases = dict(CASES)
+    if args.tall:
+        cases["tall"] = case_tall
+    names = args.names or list(cases)
+    unknown = [n for n in names if n not in cases]
+    if unknown:
+        parser.error(f"unknown case {unknown}")
+
+    failed = 0
+    total = 0
+    print(f"{'case':<16} {'beats':>7} {'outputs':>7} {'bands':>5} {'model s':>8} {'MB':>6}  left min")
+    for name in names:
+        try:
+            out = args.tall_out if name == "tall" else args.out
+            m, elapsed, size = generate(name, cases[name], out)
+        except (CaseError, model.RangeError) as error:
+            print(f"{name:<16} FAILED: {error}")
+            failed += 1
+            continue
+        outputs = sum(b.outputs for b in m.bands)
+        low = min(b.stats["left_min"] for b in m.bands)
+        total += m.inputs
+        print(f"{name:<16} {m.inputs:>7} {outputs:>7} {len(m.bands):>5} {elapsed:>8.2f} {size / 1e6:>6.2f}  {low}")
+    print(f"{'all':<16} {total:>7}")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
