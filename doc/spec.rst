@@ -388,12 +388,16 @@ the band, with its payload. Disparities leave ``disp_select`` exactly
    * - warp_blend to frame_ctrl
      - output word (32 bits) and the out markers
 
-The left path's loop closes in exactly two cycles: stage one (cycle A) forms
-the minimum of its four terms, stage two (cycle B) adds the cost and subtracts
-s(x). The range minimum m(x-2) has a whole slot for its tree. The three upper
-paths read the previous row's costs once a slot and have no loop inside a row,
-so each lane of two disparities time-shares one unit per path between cycle A
-and cycle B.
+The left path's loop closes in exactly two cycles. Stage one (cycle A) forms
+the minimum A of the three terms from L(x-1). Stage two (cycle B) applies the P2
+term as a cap, ``L = (A < s + P2) ? A + C - s : C + P2``, which equals the
+recurrence and lets s(x) arrive a cycle later. Each disparity keeps L + P1
+beside L, so stage one only compares, also across tile boundaries. The range
+minimum m(x-2) is a radix-4 tree (first level in the tile in cycle A, second in
+``agg_array`` in cycle B, root with the offset arithmetic in the next cycle A).
+The three upper paths read the previous row's costs once a slot and have no
+loop inside a row, so each lane of two disparities time-shares one unit per path
+between cycle A and cycle B.
 
 Clocks, resets and modes
 ------------------------
