@@ -177,8 +177,10 @@ Register port
 The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata``
 stable, and holds them until it sees ``reg_ack``. The block raises ``reg_ack``
 for one cycle, at least one cycle after it samples the request, and the transfer
-takes place in that cycle. A request still high in the cycle after ``reg_ack``
-is a new request. Addresses are byte addresses; bits [1:0] are ignored. An
+takes place in that cycle. ``reg_ack`` may come from a register loaded at the
+first edge that samples the request, so it is high at the earliest in the cycle
+after that edge. A request still high in the cycle after ``reg_ack`` is a new
+request. A read of ``COMMIT`` returns 0. Addresses are byte addresses; bits [1:0] are ignored. An
 address not in the table reads 0 and ignores writes.
 
 .. list-table::
@@ -300,6 +302,12 @@ and every register of the domain takes its reset value.
        ``reg_ack`` stays low while the domain is in reset. A commit already taken
        by the core stays in force; one not yet taken is dropped. The core is not
        disturbed.
+
+Because the reset passes the synchronizer, a port can still transfer in the
+first three cycles of its clock after the reset pin falls; from then on until the
+reset ends none does. A core reset that falls after the register side has seen
+the acknowledge of a commit leaves that commit complete on the register side but
+returns the core to the defaults, so software commits again after a core reset.
 
 No port accepts a transfer while the logic behind it is in reset: ``in_ready``
 is low during a core reset, and ``reg_ack`` is low during a register-domain
