@@ -309,6 +309,15 @@ reset ends none does. A core reset that falls after the register side has seen
 the acknowledge of a commit leaves that commit complete on the register side but
 returns the core to the defaults, so software commits again after a core reset.
 
+Two kinds of register keep their values through a reset, because the other
+side may still be sampling them: the held payload of each handshake
+(``commit_payload`` on the register side, ``status_payload`` in the core). After
+a core reset the status sender waits 31 ``clk`` cycles before its first
+snapshot, so that a register side that saw the previous request has dropped its
+acknowledge. ``STATUS.band`` reads 0 after a core reset, and
+``STATUS.band_in_progress`` is high from a band's first beat until its last
+output beat is in the output buffer.
+
 No port accepts a transfer while the logic behind it is in reset: ``in_ready``
 is low during a core reset, and ``reg_ack`` is low during a register-domain
 reset. The first access after a reset ends is handled normally.
