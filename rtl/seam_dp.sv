@@ -6,10 +6,16 @@ module seam_dp
   input  logic        scan_en,
   input  logic        slot_a,
   input  logic        slot_b,
+  /* verilator lint_off UNUSEDSIGNAL */
+  // only the height and GSHIFT are used here
   input  cfg_t        cfg,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic        seam_flags_clear,
   output logic        traceback_busy,
+  /* verilator lint_off UNUSEDSIGNAL */
+  // frame and last flags unused
   input  tag_t        view_tag,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [7:0]  view_diff,
   input  logic [11:0] view_disp,
   input  logic        lookup_req,
@@ -65,7 +71,10 @@ module seam_dp
   // previous disparity row
   logic        north_access;
   logic [11:0] view_e;
+  /* verilator lint_off UNUSEDSIGNAL */
+  // the macro is 32 bits wide and the disparity fills the low 12
   logic [31:0] north_word;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   assign north_access = view_tag.valid & (slot_a | slot_b);
   assign view_e = (view_disp == 12'hFFF) ? 12'd0 : view_disp;

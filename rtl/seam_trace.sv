@@ -60,9 +60,12 @@ module seam_trace (
   assign put_row = (state == LOAD) ? row : row - 9'd1;
   assign put_column = (state == LOAD) ? column : step_column;
 
+  // Every byte is written at a fixed position, because the netlist form of a variable
+  // part-select write has a negative base, which Verilator reads as 0.
   always_comb begin
-    put_entries = entries;
-    put_entries[{put_row[2:0], 3'd0} +: 8] = {2'd0, put_column};
+    for (int i = 0; i < 8; i++) begin
+      put_entries[8*i +: 8] = (put_row[2:0] == 3'(i)) ? {2'd0, put_column} : entries[8*i +: 8];
+    end
   end
 
   // backpointer read address
