@@ -1,7 +1,7 @@
 package eboli_pkg;
 
   // sizing
-  localparam int D = 64;
+  localparam int D = 56;
   localparam int TILES = D / 8;
   localparam int WIDTH = 256;
   localparam int MAX_CELL_ROWS = 480;
