@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import dataclasses
 import pathlib
 import shutil
 import sys
@@ -194,9 +195,18 @@ def case_commits():
     s.write("HEIGHT", 2)
     s.write("UNIQUENESS", 0)
     s.commit()
-    s.beats(plain_band(207, 16), frame=True)
+
+    # a commit three beats into a band reaches every stage group before the band-start marker does
+    pixels = plain_band(207, 16)
+    s.beats(pixels, frame=True, stop=3)
+    for register, value in LATE_SETTINGS.items():
+        s.write(register, value)
+    s.commit()
+    s.beats(pixels, frame=True, start=3)
+    s.beats(plain_band(208, 16), frame=True)
     s.drain()
-    s.checks.append(lambda m: check_seams(m, [False, False, False, True, True, True, False]))
+    s.checks.append(lambda m: check_seams(m, [False, False, False, True, True, True, False, True]))
+    s.checks.append(lambda m: check_late_commit(m, 6, pixels))
     s.checks.append(lambda m: check_configs(m, [
         dict(height=1, p2=40, gshift=2),
         dict(gshift=0, feather=3, ramp=6),
@@ -204,9 +214,13 @@ def case_commits():
         dict(feather=6, ramp=3, uniq=20, p1=8),
         dict(p1=20, p2=231),
         dict(gshift=3, ramp=0),
-        dict(height=2, uniq=0, p2=231),
+        dict(height=2, uniq=0, p2=231, p1=20, feather=6, ramp=0, gshift=3),
+        dict(height=2, p1=5, p2=60, uniq=12, feather=2, ramp=5, gshift=1),
     ]))
     return s
+
+
+LATE_SETTINGS = {"P1": 5, "P2": 60, "UNIQUENESS": 12, "FEATHER": 2, "RAMP": 5, "GSHIFT": 1}
 
 
 def case_left_negative():
@@ -268,6 +282,12 @@ def case_core_reset(odd):
         s.beats(pixels, frame=False, stop=1300)
     s.core_reset()
 
+    # with no commit after the reset, the beat is offered from the first cycle after rst_n rises and the band
+    # runs on the defaults (480 cell rows), so a second reset cuts it short
+    if not odd:
+        s.beats(plain_band(410, 8), frame=True, stop=1100)
+        s.core_reset()
+
     # the shadows survive the core reset, so a bare commit restores the old settings
     if odd:
         s.write("UNIQUENESS", 10)
@@ -276,11 +296,17 @@ def case_core_reset(odd):
     s.beats(plain_band(405, 8), frame=False)
     s.beats(plain_band(406, 8), frame=True)
     s.drain()
-    s.checks.append(lambda m: check_seams(m, [False, False, False, False, False, True]))
-    s.checks.append(lambda m: check_indices(m, [0, 1, 2, 0, 1, 0]))
-    s.checks.append(lambda m: check_status(m, err_frame=odd, err_band=False, frame_count=2))
     after = dict(height=1, p2=30, ramp=3, uniq=10) if odd else dict(height=1, p2=50, feather=1)
-    s.checks.append(lambda m: check_configs(m, [{}, {}, {}, after, after, after]))
+    if odd:
+        s.checks.append(lambda m: check_seams(m, [False, False, False, False, False, True]))
+        s.checks.append(lambda m: check_indices(m, [0, 1, 2, 0, 1, 0]))
+        s.checks.append(lambda m: check_configs(m, [{}, {}, {}, after, after, after]))
+    else:
+        s.checks.append(lambda m: check_seams(m, [False, False, False, False, False, False, True]))
+        s.checks.append(lambda m: check_indices(m, [0, 1, 2, 0, 0, 1, 0]))
+        s.checks.append(lambda m: check_configs(m, [{}, {}, {}, model.DEFAULTS.__dict__, after, after, after]))
+        s.checks.append(check_default_band)
+    s.checks.append(lambda m: check_status(m, err_frame=odd, err_band=False, frame_count=2))
     return s
 
 
@@ -331,9 +357,17 @@ def case_errors():
 
 
 def case_tall():
-    s = Stimulus("tall", "one band at the largest height with the reset settings")
-    s.beats(scene_band(701, 3840, [(100, 1900, 40, 1500, 26), (200, 600, 20, 300, 12)]), frame=True)
+    s = Stimulus("tall", "two frames of one band at the largest height with the reset settings; the second blends "
+                 "on the first one's seam, whose rows 384 to 479 come from the last backpointer macro of a bank")
+    scene = Scene(np.random.RandomState(701), 3840)
+    first = scene.views([(100, 1900, 40, 1500, 26), (200, 600, 20, 300, 12), (60, 3500, 30, 260, 20)])
+    second = scene.views([(104, 1904, 40, 1500, 26), (198, 600, 20, 300, 12), (64, 3500, 30, 260, 20)])
+    s.beats(first, frame=True)
+    s.beats(second, frame=True)
     s.drain()
+    s.checks.append(lambda m: check_seams(m, [False, True]))
+    s.checks.append(lambda m: check_seam_matters(m, 1, second))
+    s.checks.append(lambda m: check_low_seam_matters(m, 1, second, 384))
     return s
 
 
@@ -394,6 +428,40 @@ def check_left_negative(m):
     require(low < 0, f"left path never went below zero (minimum {low})")
 
 
+# every setting of a late commit changes the band it must not reach
+def check_late_commit(m, sequence, pixels):
+    band = m.bands[sequence]
+    words, _, _, _ = model.run_band(pixels, band.cfg, band.seam_column, m.d)
+    fields = {"P1": "p1", "P2": "p2", "UNIQUENESS": "uniq", "FEATHER": "feather", "RAMP": "ramp", "GSHIFT": "gshift"}
+    for register, value in LATE_SETTINGS.items():
+        cfg = dataclasses.replace(band.cfg, **{fields[register]: value})
+        mixed, seam, _, _ = model.run_band(pixels, cfg, band.seam_column, m.d)
+        differ = int(np.count_nonzero(mixed != words))
+        if register == "GSHIFT":
+            differ = int(np.count_nonzero(seam != band.seam))
+        require(differ > 0, f"a late {register} changes nothing in band {sequence}")
+
+
+def check_default_band(m):
+    band = next(b for b in m.bands if b.interrupted and b.cfg == model.DEFAULTS)
+    require(band.outputs > 0, "the band on the defaults after a core reset has no defined output")
+
+
+# the seam rows that the last backpointer macro of a bank holds move the next frame's output
+def check_low_seam_matters(m, sequence, pixels, first_row):
+    band = m.bands[sequence]
+    stored, _, _, _ = model.run_band(pixels, band.cfg, band.seam_column, m.d)
+    moved = band.seam_column.copy()
+    low = slice(8 * (first_row - 1), None)
+    moved[low] = np.where(moved[low] > 128, moved[low] - 4, moved[low] + 4)
+    shifted, _, _, _ = model.run_band(pixels, band.cfg, moved, m.d)
+    differ = int(np.count_nonzero(stored.reshape(-1, WIDTH)[low] != shifted.reshape(-1, WIDTH)[low]))
+    columns = sorted(set(int(c) for c in band.seam_column[low]))
+    require(differ > 8 * WIDTH, f"a one-cell move of the seam below cell row {first_row - 1} changes only {differ} beats")
+    require(len(columns) > 1, f"the seam below cell row {first_row - 1} is one straight column")
+    band.stats["low_seam_effect"] = differ
+
+
 def check_seam_matters(m, sequence, pixels):
     band = m.bands[sequence]
     rows = pixels.shape[0]
@@ -430,6 +498,8 @@ def meta_lines(s, m):
         ("frame_count", m.frame_count),
         ("status_band", m.last_index if m.last_index is not None else 0),
         ("status", f"0x{m.status():08x}"),
+        ("commit_status", " ".join(f"0x{v:08x}" for v, _ in m.commit_status)),
+        ("commit_status_mask", " ".join(f"0x{k:08x}" for _, k in m.commit_status)),
         ("id", f"0x{0xEB050100 | m.d:08x}"),
     ]
     for kind, err_band, err_frame in m.events:
@@ -446,12 +516,24 @@ def meta_lines(s, m):
     return [f"{k} = {v}\n" for k, v in lines]
 
 
+# STATUS as the model has it after each commit; between bands the previous band may still be flushing
+class CommitModel(model.Model):
+    def __init__(self, d):
+        self.commit_status = []
+        super().__init__(d)
+
+    def commit(self, clear):
+        super().commit(clear)
+        mask = 0xFFFFFFFF if self.current is not None else 0xFFFFFFF7
+        self.commit_status.append((self.status(), mask))
+
+
 def generate(name, build, out):
     s = build()
     s.end()
     d = model.package_search_range()
     started = time.time()
-    m = model.Model(d)
+    m = CommitModel(d)
     m.run(s.words)
     elapsed = time.time() - started
     for test in s.checks:
