@@ -421,10 +421,15 @@ Clocks, resets and modes
 Modes are ``func`` and ``shift``. Setup uncertainty is 3% of each period, hold
 uncertainty 8 ps. Both resets are active low and asynchronous at the pins. Each
 passes a two-flop synchronizer (``sync_cell``) and then acts synchronously,
-because no ASAP7 scan flop has an asynchronous reset. Every clock gate opens
-while its domain's synchronized reset is asserted, so that the reset reaches
-registers that advance only by slots. A reset must be held low for at least four
-cycles of its clock. The crossings between the domains are the commit and the
+because no ASAP7 scan flop has an asynchronous reset. Each unit registers its
+own copy of the synchronized reset next to its clock gates, so the gate enables
+start from a register in the unit and not from one flop across the die. Every
+clock gate opens while that copy is asserted, so that the reset reaches
+registers that advance only by slots. ``census``, ``agg_array``, ``disp_select``,
+``warp_blend`` and the slot registers of ``seam_dp`` therefore enter and leave
+reset one cycle after ``frame_ctrl``; their release still comes before the first
+slot, because ``in_ready`` rises at the earliest one cycle after the synchronized
+reset falls. A reset must be held low for at least four cycles of its clock. The crossings between the domains are the commit and the
 status handshakes, each a four-phase level request and acknowledge with its
 payload held stable while the request is high.
 

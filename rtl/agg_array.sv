@@ -24,20 +24,29 @@ module agg_array
   localparam int PARTS = 2 * TILES;
   localparam int GROUPS = (PARTS + 3) / 4;
 
+  // Every register here sits behind a slot gate. The gates and the registers take a
+  // registered copy of the reset, so that no gate enable waits for the reset net across
+  // the die. The copy is released one cycle after rst, before the first slot can start.
+  logic rst_local;
+
+  always_ff @(posedge clk) begin
+    rst_local <= rst;
+  end
+
   // slot clocks
   logic clk_a;
   logic clk_b;
 
   clock_gate u_gate_a (
     .clk     (clk),
-    .en      (slot_a | rst),
+    .en      (slot_a | rst_local),
     .test_en (scan_en),
     .gclk    (clk_a)
   );
 
   clock_gate u_gate_b (
     .clk     (clk),
-    .en      (slot_b | rst),
+    .en      (slot_b | rst_local),
     .test_en (scan_en),
     .gclk    (clk_b)
   );
@@ -48,7 +57,7 @@ module agg_array
   logic [8:0] p1_p2;
 
   always_ff @(posedge clk_b) begin
-    if (rst) begin
+    if (rst_local) begin
       p1 <= P1_RESET;
       p2 <= P2_RESET;
       p1_p2 <= {1'b0, P1_RESET} + {1'b0, P2_RESET};
@@ -70,7 +79,7 @@ module agg_array
   logic [23:0] right_delay2;
 
   always_ff @(posedge clk_b) begin
-    if (rst) begin
+    if (rst_local) begin
       tag_delay1 <= '0;
       tag_delay2 <= '0;
       tag_path <= '0;

@@ -46,6 +46,14 @@ module agg_tile
   output logic [8*11-1:0]       sum
 );
 
+  // The gates take a copy of the reset registered in the tile, so that their enables do not
+  // wait for the reset net across the die.
+  logic rst_local;
+
+  always_ff @(posedge clk) begin
+    rst_local <= rst;
+  end
+
   // slot clocks
   logic clk_a;
   logic clk_b;
@@ -53,30 +61,32 @@ module agg_tile
 
   clock_gate u_gate_a (
     .clk     (clk),
-    .en      (slot_a | rst),
+    .en      (slot_a | rst_local),
     .test_en (scan_en),
     .gclk    (clk_a)
   );
 
   clock_gate u_gate_b (
     .clk     (clk),
-    .en      (slot_b | rst),
+    .en      (slot_b | rst_local),
     .test_en (scan_en),
     .gclk    (clk_b)
   );
 
   clock_gate u_gate_ab (
     .clk     (clk),
-    .en      (slot_a | slot_b | rst),
+    .en      (slot_a | slot_b | rst_local),
     .test_en (scan_en),
     .gclk    (clk_ab)
   );
 
   // The lanes take their operand select from a copy of slot_b made in the tile, so that the wide select
   // does not wait for the trip from frame_ctrl. Cycle B always follows cycle A, so the copy equals slot_b.
+  // It is 0 in every cycle outside a slot, and it sits on the slot clock of its loads to keep the two
+  // ends of the select on one branch of the tree.
   logic lane_odd;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_ab) begin
     if (rst) begin
       lane_odd <= 1'b0;
     end else begin
@@ -85,47 +95,55 @@ module agg_tile
   end
 
   // census words
-  logic [23:0]      census_left_q;
+  logic [7:0][23:0] chain_next;
   logic [7:0][23:0] chain;
 
+  assign chain_next = {chain[6:0], chain_in};
+
   always_ff @(posedge clk_b) begin
-    census_left_q <= census_left;
-    chain <= {chain[6:0], chain_in};
+    chain <= chain_next;
   end
 
   assign chain_out = chain[7];
 
-  // matching cost
-  function automatic logic [4:0] ones(input logic [23:0] word);
-    logic [7:0][1:0] count3;
-    logic [3:0][2:0] count6;
-    logic [1:0][3:0] count12;
-    for (int k = 0; k < 8; k++) begin
+  // Matching cost in two steps: the ones of each half word are counted from the words as
+  // they enter at the end of cycle B, and the halves are added in cycle A.
+  function automatic logic [3:0] ones(input logic [11:0] word);
+    logic [3:0][1:0] count3;
+    logic [1:0][2:0] count6;
+    for (int k = 0; k < 4; k++) begin
       count3[k] = {1'b0, word[3*k]} + {1'b0, word[3*k+1]} + {1'b0, word[3*k+2]};
     end
-    for (int k = 0; k < 4; k++) begin
+    for (int k = 0; k < 2; k++) begin
       count6[k] = {1'b0, count3[2*k]} + {1'b0, count3[2*k+1]};
     end
-    for (int k = 0; k < 2; k++) begin
-      count12[k] = {1'b0, count6[2*k]} + {1'b0, count6[2*k+1]};
-    end
-    return {1'b0, count12[0]} + {1'b0, count12[1]};
+    return {1'b0, count6[0]} + {1'b0, count6[1]};
   endfunction
 
-  logic [4:0]      left_ones;
-  logic [7:0][4:0] cost_next;
-  logic [7:0][4:0] cost;
+  logic [1:0][3:0]      left_half;
+  logic [7:0][1:0][3:0] match_half;
+  logic [7:0][1:0][3:0] cost_half;
+  logic [7:0][4:0]      cost_next;
+  logic [7:0][4:0]      cost;
 
-  assign left_ones = ones(census_left_q);
+  always_ff @(posedge clk_b) begin
+    for (int h = 0; h < 2; h++) begin
+      left_half[h] <= ones(census_left[12*h +: 12]);
+      for (int j = 0; j < 8; j++) begin
+        match_half[j][h] <= ones(census_left[12*h +: 12] ^ chain_next[j][12*h +: 12]);
+      end
+    end
+  end
 
   // a right census word from left of the band counts as 0
   always_comb begin
     for (int j = 0; j < 8; j++) begin
       if (column >= 8'(8 * TILE + j)) begin
-        cost_next[j] = ones(census_left_q ^ chain[j]);
+        cost_half[j] = match_half[j];
       end else begin
-        cost_next[j] = left_ones;
+        cost_half[j] = left_half;
       end
+      cost_next[j] = {1'b0, cost_half[j][0]} + {1'b0, cost_half[j][1]};
     end
   end
 

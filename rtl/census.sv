@@ -15,12 +15,21 @@ module census
   output logic [7:0]  cen_grad
 );
 
+  // Every register here sits behind a slot gate. The gates and the registers take a
+  // registered copy of the reset, so that no gate enable waits for the reset net across
+  // the die. The copy is released one cycle after rst, before the first slot can start.
+  logic rst_local;
+
+  always_ff @(posedge clk) begin
+    rst_local <= rst;
+  end
+
   // slot clock, every register here advances in cycle B
   logic clock_b;
 
   clock_gate u_gate_b (
     .clk     (clk),
-    .en      (slot_b | rst),
+    .en      (slot_b | rst_local),
     .test_en (scan_en),
     .gclk    (clock_b)
   );
@@ -58,7 +67,7 @@ module census
   logic       band_frame;
 
   always_ff @(posedge clock_b) begin
-    if (rst) begin
+    if (rst_local) begin
       last_cell_row <= HEIGHT_RESET - 9'd1;
       band_index <= 4'd0;
       band_frame <= 1'b0;
@@ -78,7 +87,7 @@ module census
   logic [11:0]          centre_y;
 
   always_ff @(posedge clock_b) begin
-    if (rst) begin
+    if (rst_local) begin
       window_left <= '0;
       window_right <= '0;
       centre_x <= 8'd0;
@@ -142,7 +151,7 @@ module census
 
   // stream out
   always_ff @(posedge clock_b) begin
-    if (rst) begin
+    if (rst_local) begin
       cen_tag <= '0;
       cen_left <= 24'd0;
       cen_right <= 24'd0;

@@ -24,20 +24,29 @@ module disp_select
   localparam int BW = (BLOCKS > 4) ? 3 : (BLOCKS > 2) ? 2 : 1;
   localparam logic [10:0] CEILING = 11'h3FF;
 
+  // Every register here sits behind a slot gate. The gates and the registers take a
+  // registered copy of the reset, so that no gate enable waits for the reset net across
+  // the die. The copy is released one cycle after rst, before the first slot can start.
+  logic rst_local;
+
+  always_ff @(posedge clk) begin
+    rst_local <= rst;
+  end
+
   // slot clocks
   logic clk_a;
   logic clk_b;
 
   clock_gate u_gate_a (
     .clk     (clk),
-    .en      (slot_a | rst),
+    .en      (slot_a | rst_local),
     .test_en (scan_en),
     .gclk    (clk_a)
   );
 
   clock_gate u_gate_b (
     .clk     (clk),
-    .en      (slot_b | rst),
+    .en      (slot_b | rst_local),
     .test_en (scan_en),
     .gclk    (clk_b)
   );
@@ -46,7 +55,7 @@ module disp_select
   logic [5:0] uniq;
 
   always_ff @(posedge clk_b) begin
-    if (rst) begin
+    if (rst_local) begin
       uniq <= UNIQ_RESET;
     end else if (sum_tag.valid && sum_tag.first) begin
       uniq <= cfg.uniq;
@@ -57,7 +66,7 @@ module disp_select
   tag_t [SLOTS-1:0] tag_line;
 
   always_ff @(posedge clk_b) begin
-    if (rst) begin
+    if (rst_local) begin
       tag_line <= '0;
     end else begin
       tag_line <= {tag_line[SLOTS-2:0], sum_tag};

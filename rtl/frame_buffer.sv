@@ -21,7 +21,7 @@ module frame_buffer (
   localparam int QUEUE = 3;
 
   // The head register drives the ports, and three queue entries stand behind it.
-  // out_ready reaches only the head gate and the pointers, so its port budget holds.
+  // out_ready reaches only the head load and the pointers, so its port budget holds.
   logic [33:0] push_beat;
   logic [33:0] queue [QUEUE];
   logic [33:0] head;
@@ -69,6 +69,14 @@ module frame_buffer (
     end
   end
 
+  // The queue gates take a registered copy of the reset. It is released a cycle after rst,
+  // so each entry keeps a load enable of its own.
+  logic rst_local;
+
+  always_ff @(posedge clk) begin
+    rst_local <= rst;
+  end
+
   // Every push is written at the write pointer, also one that bypasses to the head,
   // so the queue enables do not depend on out_ready.
   for (genvar i = 0; i < QUEUE; i++) begin : g_queue
@@ -77,7 +85,7 @@ module frame_buffer (
 
     clock_gate u_gate (
       .clk     (clk),
-      .en      ((push & (write_ptr == 2'(i))) | rst),
+      .en      ((push & (write_ptr == 2'(i))) | rst_local),
       .test_en (scan_en),
       .gclk    (entry_clk)
     );
@@ -85,7 +93,7 @@ module frame_buffer (
     always_ff @(posedge entry_clk) begin
       if (rst) begin
         value <= '0;
-      end else begin
+      end else if (push) begin
         value <= push_beat;
       end
     end
@@ -93,20 +101,12 @@ module frame_buffer (
     assign queue[i] = value;
   end
 
-  // head
-  logic head_clk;
-
-  clock_gate u_head_gate (
-    .clk     (clk),
-    .en      (refill | bypass | rst),
-    .test_en (scan_en),
-    .gclk    (head_clk)
-  );
-
-  always_ff @(posedge head_clk) begin
+  // The head drives the ports and clears in the first reset cycle, which no registered gate
+  // enable can foresee, so it runs on the free clock with a load enable.
+  always_ff @(posedge clk) begin
     if (rst) begin
       head <= '0;
-    end else begin
+    end else if (refill | bypass) begin
       head <= queue_empty ? push_beat : queue[read_ptr];
     end
   end

@@ -91,6 +91,15 @@ module frame_ctrl
   // the grant register still holds its last value in the first reset cycle
   assign in_ready = accept_grant & ~rst;
 
+  // The gate enables take a registered copy of the reset, and the grants stand in for
+  // the beat, so that no enable waits for a port or for the reset net. The copy is
+  // released one cycle after rst, which is still before the earliest slot.
+  logic rst_local;
+
+  always_ff @(posedge clk) begin
+    rst_local <= rst;
+  end
+
   // band position
   logic       band_seen;
   logic       last_beat;
@@ -123,7 +132,7 @@ module frame_ctrl
 
   clock_gate u_beat_gate (
     .clk     (clk),
-    .en      (slot_start | rst),
+    .en      (accept_grant | flush_grant | rst_local),
     .test_en (scan_en),
     .gclk    (beat_clk)
   );
@@ -131,7 +140,7 @@ module frame_ctrl
   // flush slots keep the last pixel instead of taking whatever is on in_data
   clock_gate u_pixel_gate (
     .clk     (clk),
-    .en      (accept | rst),
+    .en      (accept_grant | rst_local),
     .test_en (scan_en),
     .gclk    (pixel_clk)
   );
@@ -157,7 +166,7 @@ module frame_ctrl
   always_ff @(posedge beat_clk) begin
     if (rst) begin
       beat_tag <= '0;
-    end else begin
+    end else if (slot_start) begin
       beat_tag <= next_tag;
     end
   end
@@ -165,7 +174,7 @@ module frame_ctrl
   always_ff @(posedge pixel_clk) begin
     if (rst) begin
       beat_pixel <= '0;
-    end else begin
+    end else if (accept) begin
       beat_pixel <= in_data;
     end
   end
@@ -235,7 +244,7 @@ module frame_ctrl
 
   clock_gate u_pending_gate (
     .clk     (clk),
-    .en      (capture | rst),
+    .en      (capture | rst_local),
     .test_en (scan_en),
     .gclk    (pending_clk)
   );
@@ -243,7 +252,7 @@ module frame_ctrl
   always_ff @(posedge pending_clk) begin
     if (rst) begin
       pending <= CFG_RESET;
-    end else begin
+    end else if (capture) begin
       pending <= commit_payload.cfg;
     end
   end
@@ -251,7 +260,7 @@ module frame_ctrl
   // active configuration
   clock_gate u_active_gate (
     .clk     (clk),
-    .en      (band_start | rst),
+    .en      ((accept_grant & (state == IDLE)) | rst_local),
     .test_en (scan_en),
     .gclk    (active_clk)
   );
@@ -259,7 +268,7 @@ module frame_ctrl
   always_ff @(posedge active_clk) begin
     if (rst) begin
       cfg <= CFG_RESET;
-    end else begin
+    end else if (band_start) begin
       cfg <= pending;
     end
   end

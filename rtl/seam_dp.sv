@@ -24,20 +24,29 @@ module seam_dp
   output logic [7:0]  lookup_col
 );
 
+  // The slot gates and the registers behind them use a registered copy of the reset, so
+  // that no gate enable waits for the reset net across the die. The copy is released one
+  // cycle after rst, before the first slot can start. The traceback keeps rst.
+  logic rst_local;
+
+  always_ff @(posedge clk) begin
+    rst_local <= rst;
+  end
+
   // slot clocks for the registers of cycle A and of cycle B
   logic clock_a;
   logic clock_b;
 
   clock_gate u_gate_a (
     .clk     (clk),
-    .en      (slot_a | rst),
+    .en      (slot_a | rst_local),
     .test_en (scan_en),
     .gclk    (clock_a)
   );
 
   clock_gate u_gate_b (
     .clk     (clk),
-    .en      (slot_b | rst),
+    .en      (slot_b | rst_local),
     .test_en (scan_en),
     .gclk    (clock_b)
   );
@@ -55,7 +64,7 @@ module seam_dp
 
   // the first band after a reset writes bank 0
   always_ff @(posedge clock_b) begin
-    if (rst) begin
+    if (rst_local) begin
       band_gshift <= GSHIFT_RESET;
       band_last_row <= HEIGHT_RESET - 9'd1;
       band_index <= 4'd0;
@@ -101,7 +110,7 @@ module seam_dp
   seam_cost u_cost (
     .clock_a     (clock_a),
     .clock_b     (clock_b),
-    .rst         (rst),
+    .rst         (rst_local),
     .gshift      (band_gshift),
     .view_valid  (view_tag.valid),
     .view_x      (view_tag.x),
@@ -119,7 +128,7 @@ module seam_dp
     .clk           (clk),
     .clock_a       (clock_a),
     .clock_b       (clock_b),
-    .rst           (rst),
+    .rst           (rst_local),
     .slot_b        (slot_b),
     .last_row      (band_last_row),
     .cost_ready    (cost_ready),
@@ -186,7 +195,7 @@ module seam_dp
 
     clock_gate u_gate (
       .clk     (clk),
-      .en      (bp_write | bp_read | rst),
+      .en      (bp_write | bp_read | rst_local),
       .test_en (scan_en),
       .gclk    (bp_clock)
     );
@@ -216,7 +225,7 @@ module seam_dp
   assign lookup_base = {lookup_band, 6'd0} - {4'd0, lookup_band, 2'd0};
 
   always_ff @(posedge clock_b) begin
-    if (rst) begin
+    if (rst_local) begin
       look_word <= 10'd0;
       look_byte <= 3'd0;
       look_flag <= 1'b0;
@@ -242,7 +251,7 @@ module seam_dp
 
     clock_gate u_gate (
       .clk     (clk),
-      .en      (store_read_here | store_write_here | rst),
+      .en      (store_read_here | store_write_here | rst_local),
       .test_en (scan_en),
       .gclk    (store_clock)
     );
@@ -258,7 +267,7 @@ module seam_dp
   end
 
   always_ff @(posedge clock_b) begin
-    if (rst) begin
+    if (rst_local) begin
       found_word <= 64'd0;
       found_byte <= 3'd0;
       found_flag <= 1'b0;
@@ -274,7 +283,7 @@ module seam_dp
   end
 
   always_ff @(posedge clock_b) begin
-    if (rst) begin
+    if (rst_local) begin
       lookup_col <= 8'd128;
     end else if (found) begin
       lookup_col <= found_flag ? {found_word[{found_byte, 3'd0} +: 6], 2'b10} : 8'd128;

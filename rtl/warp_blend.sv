@@ -41,20 +41,29 @@ module warp_blend
   localparam int LAT_VIEW = DISP_WAIT + 5;
   localparam int LAT_WARP = LAT_VIEW + SEAM_TAIL;
 
+  // Every register here sits behind a slot gate. The gates and the registers take a
+  // registered copy of the reset, so that no gate enable waits for the reset net across
+  // the die. The copy is released one cycle after rst, before the first slot can start.
+  logic rst_local;
+
+  always_ff @(posedge clk) begin
+    rst_local <= rst;
+  end
+
   // slot clocks for the registers of cycle A and of cycle B
   logic clock_a;
   logic clock_b;
 
   clock_gate u_gate_a (
     .clk     (clk),
-    .en      (slot_a | rst),
+    .en      (slot_a | rst_local),
     .test_en (scan_en),
     .gclk    (clock_a)
   );
 
   clock_gate u_gate_b (
     .clk     (clk),
-    .en      (slot_b | rst),
+    .en      (slot_b | rst_local),
     .test_en (scan_en),
     .gclk    (clock_b)
   );
@@ -75,14 +84,14 @@ module warp_blend
 
   clock_gate u_gate_even (
     .clk     (clk),
-    .en      (even_access | rst),
+    .en      (even_access | rst_local),
     .test_en (scan_en),
     .gclk    (even_clock)
   );
 
   clock_gate u_gate_odd (
     .clk     (clk),
-    .en      (odd_access | rst),
+    .en      (odd_access | rst_local),
     .test_en (scan_en),
     .gclk    (odd_clock)
   );
@@ -114,7 +123,7 @@ module warp_blend
   logic [RIGHT_SIZE-1:0][19:0] window_right;
 
   always_ff @(posedge clock_b) begin
-    if (rst) begin
+    if (rst_local) begin
       window_left <= '0;
       window_right <= '0;
     end else begin
@@ -130,7 +139,7 @@ module warp_blend
   assign delayed_cell_row = 9'((beat_tag.y - 12'd2) >> 3);
 
   always_ff @(posedge clock_b) begin
-    if (rst) begin
+    if (rst_local) begin
       lookup_req <= 1'b0;
       lookup_band <= 4'd0;
       lookup_row <= 9'd0;
@@ -154,7 +163,7 @@ module warp_blend
     logic [DISP_WAIT-1:0][11:0] wait_disp;
 
     always_ff @(posedge clock_b) begin
-      if (rst) begin
+      if (rst_local) begin
         wait_tag <= '0;
         wait_disp <= '0;
       end else begin
@@ -193,7 +202,7 @@ module warp_blend
   assign east_span = seam_current - head_tag.x;
 
   always_ff @(posedge clock_a) begin
-    if (rst) begin
+    if (rst_local) begin
       feather <= FEATHER_RESET;
       ramp <= RAMP_RESET;
       seam_current <= 8'd128;
@@ -241,7 +250,7 @@ module warp_blend
   logic [4:0]  a1;
 
   always_ff @(posedge clock_b) begin
-    if (rst) begin
+    if (rst_local) begin
       tag1 <= '0;
       disp1 <= 12'd0;
       e1 <= 12'd0;
@@ -263,7 +272,7 @@ module warp_blend
   logic [15:0] product;
 
   always_ff @(posedge clock_a) begin
-    if (rst) begin
+    if (rst_local) begin
       part_low <= 14'd0;
       part_high <= 14'd0;
       part_full <= 1'b0;
@@ -283,7 +292,7 @@ module warp_blend
   logic [SHIFT_BITS-1:0] seam_shift;
 
   always_ff @(posedge clock_b) begin
-    if (rst) begin
+    if (rst_local) begin
       tag2 <= '0;
       disp2 <= 12'd0;
       a2 <= 5'd0;
@@ -356,7 +365,7 @@ module warp_blend
   );
 
   always_ff @(posedge clock_a) begin
-    if (rst) begin
+    if (rst_local) begin
       warp_left_first <= '0;
       warp_left_second <= '0;
       warp_left_weight <= 5'd0;
@@ -406,7 +415,7 @@ module warp_blend
   logic [7:0]  tap_seam_right_second;
 
   always_ff @(posedge clock_b) begin
-    if (rst) begin
+    if (rst_local) begin
       tag3 <= '0;
       disp3 <= 12'd0;
       a3 <= 5'd0;
@@ -457,7 +466,7 @@ module warp_blend
     .step_clock    (clock_a),
     .product_clock (clock_b),
     .result_clock  (clock_a),
-    .rst           (rst),
+    .rst           (rst_local),
     .first         (tap_left_first[7:0]),
     .second        (tap_left_second[7:0]),
     .weight        (warp_left_fraction),
@@ -470,7 +479,7 @@ module warp_blend
     .step_clock    (clock_a),
     .product_clock (clock_b),
     .result_clock  (clock_a),
-    .rst           (rst),
+    .rst           (rst_local),
     .first         (tap_left_first[13:8]),
     .second        (tap_left_second[13:8]),
     .weight        (warp_left_fraction),
@@ -483,7 +492,7 @@ module warp_blend
     .step_clock    (clock_a),
     .product_clock (clock_b),
     .result_clock  (clock_a),
-    .rst           (rst),
+    .rst           (rst_local),
     .first         (tap_left_first[19:14]),
     .second        (tap_left_second[19:14]),
     .weight        (warp_left_fraction),
@@ -496,7 +505,7 @@ module warp_blend
     .step_clock    (clock_a),
     .product_clock (clock_b),
     .result_clock  (clock_a),
-    .rst           (rst),
+    .rst           (rst_local),
     .first         (tap_right_first[7:0]),
     .second        (tap_right_second[7:0]),
     .weight        (warp_right_fraction),
@@ -509,7 +518,7 @@ module warp_blend
     .step_clock    (clock_a),
     .product_clock (clock_b),
     .result_clock  (clock_a),
-    .rst           (rst),
+    .rst           (rst_local),
     .first         (tap_right_first[13:8]),
     .second        (tap_right_second[13:8]),
     .weight        (warp_right_fraction),
@@ -522,7 +531,7 @@ module warp_blend
     .step_clock    (clock_a),
     .product_clock (clock_b),
     .result_clock  (clock_a),
-    .rst           (rst),
+    .rst           (rst_local),
     .first         (tap_right_first[19:14]),
     .second        (tap_right_second[19:14]),
     .weight        (warp_right_fraction),
@@ -535,7 +544,7 @@ module warp_blend
     .step_clock    (clock_a),
     .product_clock (clock_b),
     .result_clock  (clock_a),
-    .rst           (rst),
+    .rst           (rst_local),
     .first         (tap_seam_left_first),
     .second        (tap_seam_left_second),
     .weight        (seam_left_fraction),
@@ -548,7 +557,7 @@ module warp_blend
     .step_clock    (clock_a),
     .product_clock (clock_b),
     .result_clock  (clock_a),
-    .rst           (rst),
+    .rst           (rst_local),
     .first         (tap_seam_right_first),
     .second        (tap_seam_right_second),
     .weight        (seam_right_fraction),
@@ -561,7 +570,7 @@ module warp_blend
   logic [4:0]  a5;
 
   always_ff @(posedge clock_b) begin
-    if (rst) begin
+    if (rst_local) begin
       tag4 <= '0;
       disp4 <= 12'd0;
       a4 <= 5'd0;
@@ -576,7 +585,7 @@ module warp_blend
 
   // view difference, in the cycle B after the samples
   always_ff @(posedge clock_b) begin
-    if (rst) begin
+    if (rst_local) begin
       view_tag <= '0;
       view_disp <= 12'd0;
       view_diff <= 8'd0;
@@ -599,7 +608,7 @@ module warp_blend
     .step_clock    (clock_b),
     .product_clock (clock_a),
     .result_clock  (clock_b),
-    .rst           (rst),
+    .rst           (rst_local),
     .first         (sample_left_y),
     .second        (sample_right_y),
     .weight        (a5),
@@ -612,7 +621,7 @@ module warp_blend
     .step_clock    (clock_b),
     .product_clock (clock_a),
     .result_clock  (clock_b),
-    .rst           (rst),
+    .rst           (rst_local),
     .first         (sample_left_cb),
     .second        (sample_right_cb),
     .weight        (a5),
@@ -625,7 +634,7 @@ module warp_blend
     .step_clock    (clock_b),
     .product_clock (clock_a),
     .result_clock  (clock_b),
-    .rst           (rst),
+    .rst           (rst_local),
     .first         (sample_left_cr),
     .second        (sample_right_cr),
     .weight        (a5),
@@ -640,7 +649,7 @@ module warp_blend
   logic [TAIL-2:0][19:0]  tail_pixel;
 
   always_ff @(posedge clock_b) begin
-    if (rst) begin
+    if (rst_local) begin
       tail_tag <= '0;
       tail_disp <= '0;
       tail_pixel <= '0;
