@@ -256,8 +256,11 @@ dict for {name pins} $gated {
 }
 close $report
 
+# The tree builder moves clock gates toward their branches, some by over 100 um, and leaves
+# their enable wires over the slew limit, so those nets are buffered again.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+repair_design
 detailed_placement
 check_placement -verbose
 

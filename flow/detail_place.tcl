@@ -37,13 +37,16 @@ foreach inst [[block] getInsts] {
   if {[[$inst getMaster] isBlock]} continue
   dict incr cell_area "[expr {[$box xCenter] / $bin}] [expr {[$box yCenter] / $bin}]" [expr {[$box dx] * [$box dy]}]
 }
-set list [open $results/late_change.txt]
+set list [open $results/late_change_units.txt]
 set late_bins {}
-foreach name [split [string trim [read $list]] \n] {
+foreach line [split [string trim [read $list]] \n] {
+  regexp {^(\S+) (.*)$} $line -> unit name
   set inst [[block] findInst $name]
   if {$inst eq "NULL"} continue
   set box [$inst getBBox]
-  dict set late_bins "[expr {[$box xCenter] / $bin}] [expr {[$box yCenter] / $bin}]" 1
+  set key "[expr {[$box xCenter] / $bin}] [expr {[$box yCenter] / $bin}]"
+  dict set late_bins all $key 1
+  dict set late_bins $unit $key 1
 }
 close $list
 set free_all {}
@@ -52,15 +55,20 @@ dict for {key area} $row_area {
   if {$area < 0.5 * $bin * $bin} continue
   set free [expr {1.0 - double([expr {[dict exists $cell_area $key] ? [dict get $cell_area $key] : 0}]) / $area}]
   lappend free_all $free
-  if {[dict exists $late_bins $key]} {
-    lappend free_late $free
+  dict for {group keys} $late_bins {
+    if {[dict exists $keys $key]} {
+      dict lappend free_late $group $free
+    }
   }
 }
 set average [expr {[tcl::mathop::+ {*}$free_all] / [llength $free_all]}]
-set late [expr {[tcl::mathop::+ {*}$free_late] / max(1, [llength $free_late])}]
 set report [open $reports/detail_place.txt a]
 puts $report [format "free_area_average_pct %.1f" [expr {100 * $average}]]
-puts $report [format "free_area_late_change_pct %.1f in %d bins, %.2f of the average" [expr {100 * $late}] [llength $free_late] [expr {$late / $average}]]
+dict for {group values} $free_late {
+  set late [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  set name [expr {$group eq "all" ? "late_change" : "late_change_$group"}]
+  puts $report [format "free_area_%s_pct %.1f in %d bins, %.2f of the average" $name [expr {100 * $late}] [llength $values] [expr {$late / $average}]]
+}
 close $report
 
 report_worst_slack -max

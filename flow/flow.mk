@@ -7,8 +7,8 @@ OPENROAD ?= openroad
 PNR_LEFS := $(addprefix $(PLATFORM_DIR)/lef/, asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef \
 	asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef fakeram7_256x32.lef)
 
-# every stage runs on four threads
-$(PNR_DIR)/%: export NUM_CORES := 4
+# every stage runs on eight threads
+$(PNR_DIR)/%: export NUM_CORES := 8
 $(PNR_DIR)/%: export DESIGN_NAME := $(TOP)
 $(PNR_DIR)/%: export PLATFORM_DIR := $(PLATFORM_DIR)
 $(PNR_DIR)/%: export SYNTH_NETLIST_FILES := $(SYN_NETLIST)
@@ -42,7 +42,9 @@ $(PNR_DIR)/%: export TAPCELL_DISTANCE := 25
 $(PNR_DIR)/%: export SCAN_CHAINS := 16
 $(PNR_DIR)/%: export SCAN_BAND := 10
 $(PNR_DIR)/%: export PLACE_DENSITY := 0.55
-$(PNR_DIR)/%: export LATE_CHANGE_REGISTERS := ^u_agg\.(.*\.)?[a-z_]*p2[a-z_]*\[
+# The census gradient has no register until the late change reads it, so the west and east
+# neighbours of the left window's centre (window_left bits 56 to 63 and 136 to 143) stand in for it.
+$(PNR_DIR)/%: export LATE_CHANGE_REGISTERS := ^u_agg\.(.*\.)?[a-z_]*p2[a-z_]*\[|^u_census\.window_left\[(5[6-9]|6[0-3]|13[6-9]|14[0-3])\]
 $(PNR_DIR)/%: export LATE_CHANGE_PADDING := 24
 $(PNR_DIR)/%: export LATE_CHANGE_BIN := 5
 $(PNR_DIR)/%: export SETUP_SLACK_MARGIN := 0

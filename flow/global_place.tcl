@@ -2,8 +2,9 @@ source [file dirname [info script]]/setup.tcl
 read_stage 6_scan_swap
 read_constraints
 
-# Room for the late change: the cells that take the P2 terms are padded, which keeps
-# free area around them for the threshold logic that the change adds.
+# Room for the late change: the cells that take the P2 terms, and those beside the census
+# gradient's inputs, are padded, which keeps free area around them for the threshold logic
+# and the gradient pipeline that the change adds.
 proc loads {net} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -24,17 +25,32 @@ proc loads {net} {
 }
 
 set late_change {}
+set unit_of {}
 foreach inst [[block] getInsts] {
-  if {![regexp $::env(LATE_CHANGE_REGISTERS) [string map {\\ ""} [$inst getName]]]} continue
+  set name [string map {\\ ""} [$inst getName]]
+  if {![regexp $::env(LATE_CHANGE_REGISTERS) $name]} continue
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      lappend late_change {*}[loads [$iterm getNet]]
+      foreach load [loads [$iterm getNet]] {
+        lappend late_change $load
+        if {![dict exists $unit_of $load]} {
+          dict set unit_of $load [lindex [split $name .] 0]
+        }
+      }
     }
   }
 }
 set list [open $results/late_change.txt w]
 puts $list [join [lsort -unique $late_change] \n]
 close $list
+
+# the unit of each padded cell, for the free-area figures of detailed placement
+set list [open $results/late_change_units.txt w]
+dict for {load unit} $unit_of {
+  puts $list "$unit $load"
+}
+close $list
+
 pad_late_change
 
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)

@@ -128,8 +128,9 @@ proc place_row {keys x y} {
   }
 }
 
+# with an odd tile count the north row takes the extra tile
 set tiles [expr {[llength [dict keys $groups cost_*]] / 3}]
-set half [expr {$tiles / 2}]
+set half [expr {($tiles + 1) / 2}]
 set north {}
 for {set tile 0} {$tile < $half} {incr tile} {
   lappend north cost_${tile}_ul cost_${tile}_up cost_${tile}_ur

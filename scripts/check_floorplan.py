@@ -21,6 +21,9 @@ ORIENTATIONS = {"N", "FN", "FS", "S"}
 SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 POWER_LAYERS = {"M8", "M9"}
 
+# buffers and inverters that repair may put on scan and enable nets (CKINVDC among them)
+PASS_THROUGH = ("BUF", "HB", "INV", "CKINV")
+
 # pins of each orientation lie on the west or east edge of the macro
 PIN_SIDE = {"N": "west", "FS": "west", "FN": "east", "S": "east"}
 
@@ -307,8 +310,12 @@ def check(args):
         if box[0] < core[0] - 1e-3 or box[1] < core[1] - 1e-3 or box[2] > core[2] + 1e-3 or box[3] > core[3] + 1e-3:
             failures.add("macros", f"{plain} lies outside the core")
     figures["macros"] = str(len(placed))
-    if len(macro_names) != 40:
-        failures.add("macros", f"{len(macro_names)} macros, the plan has 40")
+    expected = sum(count for name, count in counts.items()
+                   if name in masters and masters[name]["class"].startswith("BLOCK"))
+    if expected == 0:
+        failures.add("macros", "the netlist has no macros")
+    elif len(macro_names) != expected:
+        failures.add("macros", f"{len(macro_names)} macros placed, the netlist has {expected}")
 
     names = sorted(placed)
     for i, a in enumerate(names):
@@ -335,7 +342,7 @@ def check(args):
         return [n for n, m in placed.items() if m["role"][0] == kind and (not groups or m["role"][1:] == groups)]
 
     tiles = sorted({int(m["role"][1]) for m in placed.values() if m["role"][0] == "cost"})
-    half = len(tiles) // 2
+    half = (len(tiles) + 1) // 2
     top = max((m["box"][3] for m in placed.values()), default=0.0)
     bottom = min((m["box"][1] for m in placed.values()), default=0.0)
     north = [n for n in members("cost") if int(placed[n]["role"][1]) < half]
@@ -545,7 +552,7 @@ def check(args):
             source, term = drivers[net]
             if source == "PIN":
                 return ("PIN", term)
-            if not components[source]["master"].startswith(("BUF", "INV", "HB")):
+            if not components[source]["master"].startswith(PASS_THROUGH):
                 return (source, term)
             net = net_of(source, single_input(source))
         return None
@@ -593,7 +600,7 @@ def check(args):
                         found.append(("PIN", term))
                 elif term == "SI":
                     found.append((inst, term))
-                elif components[inst]["master"].startswith(("BUF", "HB", "INV")):
+                elif components[inst]["master"].startswith(PASS_THROUGH):
                     output = [t for t, p in masters[components[inst]["master"]]["pins"].items() if p["direction"] == "OUTPUT"]
                     queue.append(net_of(inst, output[0]))
         return found
