@@ -438,3 +438,80 @@ Scan: every flop is on one of 16 chains (``scan_in[15:0]`` to
 placement after synthesis. ``scan_en`` drives the test enable of every clock
 gate. The RTL has the scan ports, with ``scan_out`` tied low until the chains
 are stitched.
+
+Floorplan
+---------
+
+The block is one flat level of about 3:2, wide east-west. The core is sized from
+the synthesized area at 62% utilization of cells and macros. At D = 56 the 37
+macros take 24,930 um2 (34 of 16.72 x 42 um and 3 of 8.36 x 42 um) and the
+synthesized cells 12,871 um2, so the core needs 60,970 um2: 302.4 x 201.7 um,
+inside a die of 306.4 x 205.5 um (run P27 in runs/placement.rst). The macros take
+41% of the core.
+
+Each fakeram has its 139 signal pins on one 42 um side on M4 and blocks M1 to
+M4, so macros stand in back-to-back pairs whose pin sides face a shared channel
+of 8 um. The channel holds the pair's input and output registers and the hold
+delay cells of the macro inputs. Pairs abut on their pin-free sides. Each
+orientation (R0, MY, MX or R180) puts the clock pin on the side nearer the die
+centre.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+     - Size
+   * - north row
+     - path-cost macros of tiles 0 to 3, west to east
+     - 12 macros, 42 um tall
+   * - north strip
+     - tiles 0 to 3, each under its own macros
+     - about 37 um
+   * - middle row
+     - census line macros at the west end, the backpointer banks, the seam store
+     - 13 macros from x = 20.5 to 269.2 um
+   * - south strip
+     - tiles 6, 5 and 4, east to west
+     - about 37 um
+   * - south row
+     - path-cost macros of tiles 6, 5 and 4, with a 12 um gap for the south pins
+     - 9 macros
+   * - west
+     - input pins at mid-height, ``census``, ``frame_ctrl``
+     - 18.5 um beside the middle row
+   * - east column
+     - pixel-delay pair and the previous-disparity macro, output pins at mid-height
+     - 16.7 um
+   * - east, inside
+     - ``disp_select``, ``warp_blend``, ``seam_dp`` and the turn of the tile array
+     - 18.5 um beside the middle row
+
+The height follows from three macro rows of 42 um and two strips of about
+37 um. The south pin gap holds the 115 south pins (register port, clocks, resets
+and scan) at every second M5 track, which needs 12 um. Pins of the pixel input are
+on M4 on the west edge and those of the output on M4 on the east edge, both at
+mid-height.
+
+The power grid has M1 and M2 rails, M5 and M6 straps at 5.4 um pitch over the
+logic, M7 straps of 0.544 um at 10.8 um, and an M8 and M9 mesh of 1.6 um straps
+at 8 um pitch, with the macros joined by M5 straps to their M4 supply pins. The
+supply is fed from bumps 50 um apart for each rail with 16 um pads, so the
+sources are the M9 strap segments under each pad.
+
+Free area for the late change is kept around the cells that take P2 in the
+tiles and around the census registers from which the gradient is computed, by
+padding those cells during placement. In P27 the free area there is 1.13 and
+1.37 times the average of the core.
+
+Clocking
+--------
+
+The clock enters at the south edge centre. The tree is built from the root with a
+skew bound, with LVT buffers, clock wires priced as M5 and a non-default rule on
+its upper levels. The SRAM clock pins whose clock also feeds registers are taken
+off the tree builder and joined to the register tree afterwards, each through a
+buffer beside the tree net of the nearest arrival. The targets are at most 380 ps
+of insertion at the slow corner to every flop and SRAM clock pin and 60 ps of
+skew; the trial tree of P27 gives 332 to 362 ps and 29.8 ps
+(``scripts/clock_report.tcl``).
