@@ -1,0 +1,40 @@
+# tools
+SYNTHESIS := gatesyn
+ROUTER := laypnr
+SIMULATOR := poppy
+EQUIVALENCE := eqcheck
+
+THREADS ?= 4
+
+# synthesis
+SYNTH = SYN_TOP=$(TOP) SYN_OUT=$(SYN_DIR) SYN_THREADS=$(THREADS) SYN_SDC=$(FUNC_SDC) \
+	SYN_RTL="$(RTL_FILES)" SYN_LIBS="$(SYN_LIBS)" SYN_LEFS="$(SYN_LEFS)" SYN_RC=$(PLATFORM_DIR)/setRC.tcl \
+	$(SYNTHESIS) --run-record $(SYN_DIR)/synth.run.json tools/synth.tcl
+SYNTH_NOTES = grep -E '^(ERROR|Warning|Note: \[FLOW-04)'
+
+# cell count of a netlist, and its summary: cells, memories, registers, clock gates, threshold flavours and area
+COUNT = $(SYNTHESIS) counts $(addprefix --lib ,$(SYN_LIBS)) --top $(TOP)
+COUNT_SUMMARY = awk '$$3 == "cells" && !total { total = $$1; area = $$2; next } \
+	NF == 3 && $$3 ~ /^fakeram/ { macros += $$1; macro_area += $$2; next } \
+	NF == 3 && $$3 ~ /^(DFF|SDF)/ { registers += $$1 } \
+	NF == 3 && $$3 ~ /^ICG/ { gates += $$1 } \
+	NF == 3 && $$3 ~ /_SL$$/ { slvt += $$1 } \
+	NF == 3 && $$3 ~ /_L$$/ { lvt += $$1 } \
+	NF == 3 && $$3 ~ /_R$$/ { rvt += $$1 } \
+	END { cells = total - macros; \
+	  printf "cells %d\nmacros %d\nregisters %d\nclock_gates %d\n", cells, macros, registers, gates; \
+	  printf "lvt_pct %.1f\nrvt_pct %.1f\nslvt_pct %.1f\n", 100 * lvt / cells, 100 * rvt / cells, 100 * slvt / cells; \
+	  printf "cell_area_um2 %.1f\nmacro_area_um2 %.1f\ntotal_area_um2 %.1f\n", area - macro_area, macro_area, area }'
+
+# Equivalence check of the netlist against the RTL. The checker refuses paths through links and inputs in
+# its working folder, so it runs in the real folder with its inputs one level below. The scan outputs
+# leave the reference and a copy of the netlist, since the chains are stitched later.
+EQ_DIR := $(SYN_DIR)/eqcheck
+EQ_IN := $(EQ_DIR)/in
+EQ_REFERENCE = $(SYNTHESIS) ref --top $(TOP) $(addprefix --lib ,$(SYN_LIBS)) --remove-port scan_out \
+	--findings $(EQ_IN)/ref.findings -o $(EQ_IN)/ref.v $(RTL_FILES)
+EQ_NETLIST = $(PYTHON) tools/eqcheck/remove_port.py scan_out
+EQ_LIBS = $(foreach lib,$(SYN_LIBS),gzip -dcf $(lib) > $(EQ_IN)/lib/$(notdir $(basename $(lib:.gz=))).lib;)
+EQ_JOB := tools/eqcheck/job.yaml
+EQ_RUN = (cd $$(realpath $(EQ_DIR)) && $(EQUIVALENCE) --config in/job.yaml) 2>&1 \
+	| tee $(EQ_DIR)/eqcheck.log | grep -v 'search is at work'
