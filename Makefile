@@ -1,0 +1,75 @@
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+TOP := eboli_seam
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+PYTHON ?= python3
+
+RTL_FILES := rtl/eboli_pkg.sv $(filter-out rtl/eboli_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+FUNC_SDC := constraints/func.sdc
+
+# slow corner: LVT cells first (flops and clock gates), RVT logic, then the memories
+LVT_SLOW_LIBS := $(addprefix $(LIB_DIR)/asap7sc7p5t_, AO_LVT_SS_nldm_211120.lib.gz INVBUF_LVT_SS_nldm_220122.lib.gz \
+	OA_LVT_SS_nldm_211120.lib.gz SIMPLE_LVT_SS_nldm_211120.lib.gz SEQ_LVT_SS_nldm_220123.lib)
+RVT_SLOW_LIBS := $(addprefix $(LIB_DIR)/asap7sc7p5t_, AO_RVT_SS_nldm_211120.lib.gz INVBUF_RVT_SS_nldm_220122.lib.gz \
+	OA_RVT_SS_nldm_211120.lib.gz SIMPLE_RVT_SS_nldm_211120.lib.gz)
+MACRO_LIBS := $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram7_256x32.lib
+SYN_LIBS := $(LVT_SLOW_LIBS) $(RVT_SLOW_LIBS) $(MACRO_LIBS)
+SYN_LEFS := $(addprefix $(PLATFORM_DIR)/lef/, asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+	asap7sc7p5t_28_R_1x_220121a.lef fakeram_256x64.lef fakeram7_256x32.lef)
+
+SYN_DIR := build/syn
+SYN_NETLIST := $(SYN_DIR)/$(TOP).v
+
+include tools/tools.mk
+-include flow/flow.mk
+
+.PHONY: synth count eqcheck early clean
+
+synth: $(SYN_NETLIST)
+
+$(SYN_NETLIST): $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk
+	rm -rf $@ $(SYN_DIR)/stages
+	mkdir -p $(SYN_DIR)
+	@echo "synthesis of $(TOP), log in $(SYN_DIR)/synth.log"
+	@$(SYNTH) > $(SYN_DIR)/synth.log 2>&1 || { tail -20 $(SYN_DIR)/synth.log; exit 1; }
+	@$(SYNTH_NOTES) $(SYN_DIR)/synth.log || true
+	test -s $@
+
+# cells, memories and area of the netlist: 16 memories besides the three of each aggregation tile
+SEARCH_RANGE = $(shell sed -n 's/.*localparam int D = \([0-9]*\);.*/\1/p' rtl/eboli_pkg.sv)
+MACRO_COUNT = $(shell echo $$((16 + 3 * $(SEARCH_RANGE) / 8)))
+
+count: $(SYN_DIR)/$(TOP).count.txt
+
+$(SYN_DIR)/$(TOP).count.txt: $(SYN_NETLIST)
+	@$(COUNT) -o $(SYN_DIR)/$(TOP).counts $< 2> $(SYN_DIR)/count.log || { cat $(SYN_DIR)/count.log; exit 1; }
+	@echo "search_range $(SEARCH_RANGE)" > $@.new
+	@$(COUNT_SUMMARY) $(SYN_DIR)/$(TOP).counts >> $@.new
+	@cat $@.new
+	@grep -qx 'macros $(MACRO_COUNT)' $@.new || { echo "the netlist must hold $(MACRO_COUNT) memories"; exit 1; }
+	@mv $@.new $@
+
+# netlist against the RTL
+eqcheck: $(SYN_NETLIST)
+	rm -rf $(EQ_DIR)
+	mkdir -p $(EQ_IN)/lib
+	@echo "reference and inputs in $(EQ_IN)"
+	@$(EQ_REFERENCE) 2> $(EQ_DIR)/reference.log || { cat $(EQ_DIR)/reference.log; exit 1; }
+	$(EQ_NETLIST) $< $(EQ_IN)/$(TOP).v
+	@$(EQ_LIBS)
+	cp -r $(SYN_DIR)/stages $(EQ_IN)/stages
+	cp $(EQ_JOB) $(EQ_IN)/job.yaml
+	$(EQ_RUN)
+
+# sign-off's constraint and tap checks before routing, on the placed layout once there is one
+EARLY_LAYOUT = $(firstword $(wildcard build/pnr/place.def) $(SYN_NETLIST))
+
+early: $(EARLY_LAYOUT)
+	signoff run signoff/$(TOP).toml --early $< --out $(SYN_DIR)/early -j $(THREADS)
+
+clean:
+	rm -rf $(SYN_DIR)
