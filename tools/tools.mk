@@ -6,6 +6,9 @@ EQUIVALENCE := eqcheck
 
 THREADS ?= 4
 
+# a layout stage: one script, then the tool exits
+ROUTER_RUN = $(ROUTER) -exit
+
 # synthesis
 SYNTH = SYN_TOP=$(TOP) SYN_OUT=$(SYN_DIR) SYN_THREADS=$(THREADS) SYN_SDC=$(FUNC_SDC) \
 	SYN_RTL="$(RTL_FILES)" SYN_LIBS="$(SYN_LIBS)" SYN_LEFS="$(SYN_LEFS)" SYN_RC=$(PLATFORM_DIR)/setRC.tcl \
@@ -38,3 +41,20 @@ EQ_LIBS = $(foreach lib,$(SYN_LIBS),gzip -dcf $(lib) > $(EQ_IN)/lib/$(notdir $(b
 EQ_JOB := tools/eqcheck/job.yaml
 EQ_RUN = (cd $$(realpath $(EQ_DIR)) && $(EQUIVALENCE) --config in/job.yaml) 2>&1 \
 	| tee $(EQ_DIR)/eqcheck.log | grep -v 'search is at work'
+
+# The routed netlist is checked the same way. Its flops are stitched into the scan chains, so the job holds
+# scan_en at 0 and scan_out leaves both sides. Taps and decaps have no function and no cell in the Liberty,
+# which the checker refuses, so they leave the copy of the netlist (fillers are left out when it is written).
+EQR_DIR ?= $(PNR_DIR)/eqcheck
+EQR_IN = $(EQR_DIR)/in
+EQR_NETLIST ?= $(PNR_DIR)/final.v
+EQR_LIBS := $(foreach vt,LVT RVT SLVT,$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))) $(MACRO_LIBS)
+EQR_REFERENCE = $(SYNTHESIS) ref --top $(TOP) $(addprefix --lib ,$(EQR_LIBS)) --remove-port scan_out \
+	--findings $(EQR_IN)/ref.findings -o $(EQR_IN)/ref.v $(RTL_FILES)
+EQR_PHYSICAL := (TAPCELL|TAPCELL_WITH_FILLER|FILLER|FILLERxp5|DECAPx[0-9]+b?)_ASAP7_75t_(R|L|SL)
+EQR_COPY = $(PYTHON) tools/eqcheck/remove_port.py scan_out $(EQR_NETLIST) $(EQR_DIR)/ports.v && \
+	$(PYTHON) tools/eqcheck/drop_cells.py '$(EQR_PHYSICAL)' $(EQR_DIR)/ports.v $(EQR_IN)/$(TOP).v
+EQR_LIB_COPY = $(foreach lib,$(EQR_LIBS),gzip -dcf $(lib) > $(EQR_IN)/lib/$(notdir $(basename $(lib:.gz=))).lib;)
+EQR_JOB := tools/eqcheck/job_routed.yaml
+EQR_RUN = (cd $$(realpath $(EQR_DIR)) && $(EQUIVALENCE) --config in/job.yaml) 2>&1 \
+	| tee $(EQR_DIR)/eqcheck.log | grep -v 'search is at work'
