@@ -31,6 +31,7 @@ $(PNR_DIR)/%: export MAX_ROUTING_LAYER := M7
 # macros, pins and taps
 $(PNR_DIR)/%: export MACRO_PLACE_CHANNEL := 8 8
 $(PNR_DIR)/%: export MACRO_PIN_GAP := 12
+$(PNR_DIR)/%: export MACRO_STACK_GAP := 0.5
 $(PNR_DIR)/%: export MACRO_SLIVER := 14
 $(PNR_DIR)/%: export MACRO_ROWS_HALO_X := 1
 $(PNR_DIR)/%: export MACRO_ROWS_HALO_Y := 1
@@ -81,13 +82,13 @@ $(PNR_DIR)/10_clock_tree.odb: flow/clock_tree.tcl $(PNR_COMMON) $(PNR_DIR)/9_det
 
 $(PNR_DIR)/%.odb:
 	mkdir -p $(PNR_LOGS) $(PNR_REPORTS)
-	$(ROUTER) -exit $< > $(PNR_LOGS)/$*.log 2>&1 \
+	$(ROUTER_RUN) $< > $(PNR_LOGS)/$*.log 2>&1 \
 		|| { tail -20 $(PNR_LOGS)/$*.log; exit 1; }
 	test -s $@
 
 # insertion and skew of the tree, against the limits
 $(PNR_LOGS)/clock_report.log: scripts/clock_report.tcl $(PNR_COMMON) $(PNR_DIR)/10_clock_tree.odb
-	CLOCK_STAGE=10_clock_tree $(ROUTER) -exit $< > $@.part 2>&1 || { cat $(PNR_REPORTS)/clock_report.txt; exit 1; }
+	CLOCK_STAGE=10_clock_tree $(ROUTER_RUN) $< > $@.part 2>&1 || { cat $(PNR_REPORTS)/clock_report.txt; exit 1; }
 	mv $@.part $@
 	cat $(PNR_REPORTS)/clock_report.txt
 

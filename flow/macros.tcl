@@ -160,7 +160,10 @@ foreach key [lsort -dictionary [dict keys $groups store_*]] {
 # row at the south edge, and the output pins between them at mid-height
 set macro_height [height delay_even]
 place delay_even [expr {$core_x1 - [width delay_even]}] [expr {$core_y1 - $macro_height}] west
-place delay_odd [expr {$core_x1 - [width delay_odd]}] [expr {[lindex [dict get $placed delay_even] 1] - $macro_height}] west
+# The pair stands a few tracks apart: flush, a wire onto the lower macro's top pin
+# came too close to the obstruction of the upper one (M4 spacing, run R5).
+set stack_gap $::env(MACRO_STACK_GAP)
+place delay_odd [expr {$core_x1 - [width delay_odd]}] [expr {[lindex [dict get $placed delay_even] 1] - $macro_height - $stack_gap}] west
 place prev_disp [expr {$core_x1 - [width prev_disp]}] $core_y0 west
 set column_x [expr {$core_x1 - max([width delay_even], [width prev_disp])}]
 

@@ -4,11 +4,11 @@ KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 # repair on two corners, with a hold margin against the routed wires
 $(PNR_DIR)/%: export HOLD_SLACK_MARGIN := 10
 
-# Capacity held back by layer: most on M2 and M3 for pin access, little on M6, the
-# one layer that crosses the SRAM rows east to west (see runs/routing.rst).
-$(PNR_DIR)/%: export ROUTE_LAYER_ADJUSTMENTS := M2 0.3 M3 0.3 M4 0.25 M5 0.2 M6 0.1 M7 0.2
+# Capacity held back by layer. Over the SRAM rows only M5 to M7 are free and M5 is
+# mostly straps, so those layers keep nearly all of theirs (runs/routing.rst).
+$(PNR_DIR)/%: export ROUTE_LAYER_ADJUSTMENTS := M2 0.3 M3 0.3 M4 0.2 M5 0.1 M7 0.1
 
-# fillers of all three thresholds, so that each row keeps its implant
+# fillers of all three thresholds, since the rows hold cells of each
 $(PNR_DIR)/%: export FILL_CELLS := $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 
 .PHONY: route gds

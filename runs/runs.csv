@@ -26,3 +26,15 @@ P24,placement and trial tree,build/syn 4f78df96afbb,84836,19504,0.55,24,62.03,,1
 P25,placement and trial tree,build/syn 3cd68694cf43,84309,19504,0.55,24,62.03,91353,23.9,0.0,1.16,354.6,30.4,fail,lane_odd on the slot clock of its loads; after the tree -39.7 ps on the gating check of g_tile[0] u_gate_ab (slot_b) and -10.2 ps on u_pixel_gate because the tree builder moved gates by up to 132 um and left their enables on long wires (600 ps slew at the pixel gate); check_floorplan failed on a chain through CKINVDCx16
 P26,trial tree,build/syn 3cd68694cf43,84309,19504,0.55,24,62.03,91353,23.9,0.0,1.16,354.7,29.4,pass,P25 placement; repair_design after the tree; after the tree -8.4 ps and every gating check met (worst +46.9 ps); check_floorplan follows CKINV cells
 P27,placement and trial tree,build/syn 5a2f01d94c8a,84821,19504,0.55,24,61.98,91532,19.0,0.0,1.13,362.0,29.8,pass,frame buffer head on the free clock; final settings from an empty build/pnr; repair_design after the tree added 3 buffers and resized 3 cells; after the tree -11.8 ps (TNS -121.1 ps) and hold -27.4 ps before repair; every gating check met (worst +39.9 ps)
+S1,synthesis,scratch synthesis,,,,,,,,,,,,pass,stand-in modules for the seven units not yet written; flow bring-up only
+S2,synthesis,scratch synthesis dea67f092201,96125,21131,,,,,-66,,,,,fail,D = 64; estimated slack with the default clock tree depth in the estimate; worst path from the core reset synchronizer to out_valid
+S3,synthesis,scratch synthesis 961872649dfe,96946,21131,,,,,20,,,,,pass,as S2 with the tree depth left out of the estimate
+S4,synthesis and equivalence,build/syn,97283,21131,,,,,19,,,,,pass,D = 64; equivalence proved in 53 s with the resets held; no answer in 17.6 min without a reset
+S5,synthesis and equivalence,scratch synthesis 1c7b016c24cd,93824,21127,,,,,16,,,,,pass,D = 64; proved in 63 s with six reset rounds; a copy with the inverter at out_data[3] made a buffer is not equal (6.3 min); one with an AND2 made OR2 got no answer in 60 min
+S6,synthesis and equivalence,build/syn 5a2f01d94c8a,84784,19504,,,,,19,,,,,pass,D = 56; 37 macros and 50 clock gates; proved in 50 s; constraint checks pass on the placed layout
+R1,routing,build/syn 1c7b016c24cd,93824,21127,,,68.0,116525,13.5,0.0,,,,fail,P20 tree; adjustments 0.3 0.3 0.25 0.2 0.1 0.2 and a full second global route; 11120 and 3175 hold buffers behind the tree and on the global routes; no overflow; one marker between the delay macros 48 nm apart; extracted hold 23.8 ps at SS and 6.5 ps at FF; sign-off electrical and routing pass and slack fails on shift-mode hold from rst_n reg_rst_n scan_in[3] and scan_in[6] (worst -6.5 ps)
+R2,routing,build/syn 3cd68694cf43,84309,19504,,,68.3,107149,20.8,0.0,,,,pass,P26 tree; adjustments 0.3 0.3 0.25 0.2 0 0.2 and a full second global route; 11435 and 2931 hold buffers; no overflow; one marker between the delay macros; extracted hold 19.1 ps at SS and 8.1 ps at FF; no sign-off run
+R3,routing,build/syn 3cd68694cf43,84309,19504,,,68.3,107071,15.8,0.0,,,,pass,as R2 with the shift-mode hold exceptions lifted in the flow; 11448 and 3005 hold buffers; extracted hold 22.5 ps at SS and 8.3 ps at FF; wire 898650 um; no sign-off run
+R4,routing,build/syn 5a2f01d94c8a,84821,19504,,,68.1,106517,15.6,0.0,,,,fail,P27 tree with the settings of R3; the second global route ended 4 edges over the adjusted capacity and was accepted by the router; one marker between a net and a delay macro; extracted hold 15.9 ps at SS and 4.3 ps at FF
+R5,routing,build/syn 5a2f01d94c8a,84821,19504,,,68.1,106478,15.9,0.0,,,,fail,P27 tree; adjustments 0.3 0.3 0.2 0.1 0 0.1 and the repair in an incremental global route; no gcell over capacity; 10852 and 2955 hold buffers; detailed routing 30 s on four threads with one marker (M4 spacing of net _019505_ to u_delay_even at the abutting delay macros); wire 917690 um; extracted hold 18.2 ps at SS and 3.7 ps at FF; GDS with 698170 of 698170 instances; sign-off slack (setup 19.7 ps and hold 6.1 ps) and electrical pass and routing fails on that marker
+R6,routing,build/syn 5a2f01d94c8a,84821,19504,,,68.1,106478,15.9,0.0,,,,pass,R5 with the router's crosstalk buffering switched off explicitly; cells and slacks and wires the same as R5 through detailed routing

@@ -40,7 +40,7 @@ def main():
     parser.add_argument("--tech", required=True, help="KLayout technology (.lyt) with the LEF/DEF layer map")
     parser.add_argument("--lef", action="append", required=True, help="technology LEF first, then the cells")
     parser.add_argument("--gds", action="append", required=True)
-    parser.add_argument("--abstract", default="^$", help="masters without GDS that may keep their LEF pins")
+    parser.add_argument("--abstract", default="^$", help="masters without GDS that may stay as drawn from their LEF")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -93,7 +93,7 @@ def main():
     stand_ins = sorted(master for master in masters if master not in drawn)
     print(f"top cell {design}: {sum(placed[m] for m in masters)} of {sum(masters.values())} instances, "
           f"{len(masters)} masters")
-    print(f"masters with their LEF pins only: {', '.join(stand_ins) if stand_ins else 'none'}")
+    print(f"masters drawn from their LEF alone: {', '.join(stand_ins) if stand_ins else 'none'}")
     for failure in failures:
         print(f"FAIL {failure}")
     if failures:
