@@ -26,6 +26,7 @@ SYN_NETLIST := $(SYN_DIR)/$(TOP).v
 
 include tools/tools.mk
 -include flow/flow.mk
+-include flow/route.mk
 
 .PHONY: synth count eqcheck early clean
 
@@ -65,6 +66,20 @@ eqcheck: $(SYN_NETLIST)
 	cp $(EQ_JOB) $(EQ_IN)/job.yaml
 	$(EQ_RUN)
 
+# routed netlist against the RTL
+.PHONY: eqcheck-routed
+
+eqcheck-routed: $(EQR_NETLIST)
+	rm -rf $(EQR_DIR)
+	mkdir -p $(EQR_IN)/lib
+	@echo "reference and inputs in $(EQR_IN)"
+	@$(EQR_REFERENCE) 2> $(EQR_DIR)/reference.log || { cat $(EQR_DIR)/reference.log; exit 1; }
+	$(EQR_COPY)
+	@$(EQR_LIB_COPY)
+	cp -r $(SYN_DIR)/stages $(EQR_IN)/stages
+	cp $(EQR_JOB) $(EQR_IN)/job.yaml
+	$(EQR_RUN)
+
 # sign-off's constraint and tap checks before routing, on the placed layout once there is one
 EARLY_LAYOUT = $(firstword $(wildcard build/pnr/place.def) $(SYN_NETLIST))
 
@@ -73,3 +88,26 @@ early: $(EARLY_LAYOUT)
 
 clean:
 	rm -rf $(SYN_DIR)
+
+# continuous integration: the function checks beside the layout at full size
+CI_DIR := build/ci
+CI_FUNCTION := lock,design,bench,coverage,mutants
+CI_ROUTED := placement,macros,grid,routing,sdc,constrained,exceptions,slack,electrical
+
+.PHONY: ci ci-function ci-layout ci-routed
+
+ci:
+	$(MAKE) -j2 ci-function ci-layout
+
+ci-function:
+	mkdir -p $(CI_DIR)
+	$(PYTHON) model/check_range.py > $(CI_DIR)/range.log 2>&1 || { cat $(CI_DIR)/range.log; exit 1; }
+	signoff run signoff/$(TOP).toml --only $(CI_FUNCTION) --out $(CI_DIR)/function -j 4
+
+ci-layout: count eqcheck check-floorplan check-floorplan-bad
+	$(MAKE) early
+	$(MAKE) route gds
+	$(MAKE) ci-routed
+
+ci-routed: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds
+	signoff run signoff/$(TOP).toml --only $(CI_ROUTED) --out $(CI_DIR)/routed -j 4
