@@ -44,7 +44,8 @@ EQ_RUN = (cd $$(realpath $(EQ_DIR)) && $(EQUIVALENCE) --config in/job.yaml) 2>&1
 
 # The routed netlist is checked the same way. Its flops are stitched into the scan chains, so the job holds
 # scan_en at 0 and scan_out leaves both sides. Taps and decaps have no function and no cell in the Liberty,
-# which the checker refuses, so they leave the copy of the netlist (fillers are left out when it is written).
+# so the checker cannot read them and the job refuses to drop them by guess. They leave the copy of the
+# netlist instead (fillers are already left out when it is written).
 EQR_DIR ?= $(PNR_DIR)/eqcheck
 EQR_IN = $(EQR_DIR)/in
 EQR_NETLIST ?= $(PNR_DIR)/final.v
