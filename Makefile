@@ -107,6 +107,7 @@ ci-function:
 ci-layout: count eqcheck check-floorplan check-floorplan-bad
 	$(MAKE) early
 	$(MAKE) route gds
+	$(MAKE) eqcheck-routed
 	$(MAKE) ci-routed
 
 ci-routed: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds
