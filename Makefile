@@ -112,3 +112,8 @@ ci-layout: count eqcheck check-floorplan check-floorplan-bad
 
 ci-routed: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds
 	signoff run signoff/$(TOP).toml --only $(CI_ROUTED) --out $(CI_DIR)/routed -j 4
+
+# every stage from a clean checkout, the whole sign-off run and the project's own checks
+.PHONY: signoff
+signoff: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds $(PNR_LOGS)/clock_report.log check-floorplan
+	signoff run signoff/$(TOP).toml -j 8

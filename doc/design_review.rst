@@ -46,14 +46,15 @@ First review
      - A middle macro row for the backpointer banks, the seam store and the
        census line macros, and one east column for the pixel-delay pair and the
        previous-disparity macro.
-     - first floorplan (runs/placement.rst)
+     - floorplans P20 and P28 (runs/placement.rst)
    * - DR-4
      - With 29 macros clocked every cycle at 1.345 pJ an edge, an M8/M9 mesh fed
        at one point a bump drops 4 to 5%.
      - high
      - Sources on the M9 straps under each 16 um bump pad, a grid sized for
        3 W/mm2, clocks gated on idle macros.
-     - the ir check of the first full sign-off run
+     - the ir check of the first whole sign-off run (runs/signoff.rst): 0.78%
+       fed over the M9 pin shapes; the bump-pad sources are still open
    * - DR-5
      - A commit applied at a band start reached pixels of the previous band still
        in the pipeline and its traceback.

@@ -443,7 +443,10 @@ Floorplan
 ---------
 
 The block is one flat level of about 3:2, wide east-west. The core is sized from
-the synthesized area at 62% utilization of cells and macros. At D = 56 the 37
+the synthesized area at 62% utilization of cells and macros. The RTL is frozen
+at commit 6ad597a, and the outline below, computed from its synthesis, is fixed
+from then on: die 306.396 x 205.470 um (62,955 um2), core 302.400 x
+201.690 um. At D = 56 the 37
 macros take 24,930 um2 (34 of 16.72 x 42 um and 3 of 8.36 x 42 um) and the
 synthesized cells 12,871 um2, so the core needs 60,970 um2: 302.4 x 201.7 um,
 inside a die of 306.4 x 205.5 um (run P27 in runs/placement.rst). The macros take

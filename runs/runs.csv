@@ -38,3 +38,5 @@ R3,routing,build/syn 3cd68694cf43,84309,19504,,,68.3,107071,15.8,0.0,,,,pass,as 
 R4,routing,build/syn 5a2f01d94c8a,84821,19504,,,68.1,106517,15.6,0.0,,,,fail,P27 tree with the settings of R3; the second global route ended 4 edges over the adjusted capacity and was accepted by the router; one marker between a net and a delay macro; extracted hold 15.9 ps at SS and 4.3 ps at FF
 R5,routing,build/syn 5a2f01d94c8a,84821,19504,,,68.1,106478,15.9,0.0,,,,fail,P27 tree; adjustments 0.3 0.3 0.2 0.1 0 0.1 and the repair in an incremental global route; no gcell over capacity; 10852 and 2955 hold buffers; detailed routing 30 s on four threads with one marker (M4 spacing of net _019505_ to u_delay_even at the abutting delay macros); wire 917690 um; extracted hold 18.2 ps at SS and 3.7 ps at FF; GDS with 698170 of 698170 instances; sign-off slack (setup 19.7 ps and hold 6.1 ps) and electrical pass and routing fails on that marker
 R6,routing,build/syn 5a2f01d94c8a,84821,19504,,,68.1,106478,15.9,0.0,,,,pass,R5 with the router's crosstalk buffering switched off explicitly; cells and slacks and wires the same as R5 through detailed routing
+P28,placement and trial tree,build/syn 5a2f01d94c8a,84821,19504,0.55,24,61.98,,21.7,0.0,1.13,362.0,29.8,pass,pixel-delay pair 0.5 um apart (MACRO_STACK_GAP); make route gds from an empty build/pnr
+R7,routing,build/syn 5a2f01d94c8a,84821,19504,,,,,15.1,0.0,,,,pass,P28 tree with the settings of R5; detailed routing 0 violations; wire 920273 um; extracted hold 19.5 ps at SS and 4.8 ps at FF; memory-input hold 10.7 ps; GDS with 697476 of 697476 instances
