@@ -375,3 +375,16 @@ Open points
 * No drop or power analysis was run, so the M8 and M9 resistances are set but
   unused here. The GDS was not checked by DRC or LVS, and its memories are LEF
   abstracts.
+
+
+R7, from an empty build
+-----------------------
+
+After R5 the pixel-delay pair was placed 0.5 um apart (``MACRO_STACK_GAP``) and
+``make route gds`` ran from an empty ``build/pnr`` on the same netlist
+(placement P28). Detailed routing ended with 0 violations, and the marker of R5
+is gone. Extracted in the flow's own session: setup +15.1 ps at SS, hold
++19.5 ps at SS and +4.8 ps at FF, memory-input hold +10.7 ps, wire 920,273 um.
+The GDS holds 697,476 of 697,476 instances. The whole sign-off run on this
+layout is recorded in runs/signoff.rst: its routing check passes, and its DRC
+deck reports 538 markers in two M4 rules at the memory pin edges.
