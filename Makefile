@@ -24,6 +24,16 @@ SYN_LEFS := $(addprefix $(PLATFORM_DIR)/lef/, asap7_tech_1x_201209.lef asap7sc7p
 SYN_DIR := build/syn
 SYN_NETLIST := $(SYN_DIR)/$(TOP).v
 
+# Stages redo when the content of a source changes, not its date. Each source has a stamp in the build
+# folder whose date moves only with its hash, and the stages depend on the stamps.
+STAMP_DIR := build/stamps
+stamped = $(patsubst %,$(STAMP_DIR)/%.sha,$(1))
+source = $(patsubst $(STAMP_DIR)/%.sha,%,$(1))
+
+$(STAMP_DIR)/%.sha: %
+	@mkdir -p $(dir $@)
+	@sha256sum $< | cmp -s - $@ || sha256sum $< > $@
+
 include tools/tools.mk
 -include flow/flow.mk
 -include flow/route.mk
@@ -32,7 +42,7 @@ include tools/tools.mk
 
 synth: $(SYN_NETLIST)
 
-$(SYN_NETLIST): $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk
+$(SYN_NETLIST): $(call stamped,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk)
 	rm -rf $@ $(SYN_DIR)/stages
 	mkdir -p $(SYN_DIR)
 	@echo "synthesis of $(TOP), log in $(SYN_DIR)/synth.log"
@@ -110,10 +120,12 @@ ci-layout: count eqcheck check-floorplan check-floorplan-bad
 	$(MAKE) eqcheck-routed
 	$(MAKE) ci-routed
 
-ci-routed: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds
+ci-routed: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds check-bump-sources check-cells check-cells-bad \
+		check-macro-m4 check-macro-m4-bad
 	signoff run signoff/$(TOP).toml --only $(CI_ROUTED) --out $(CI_DIR)/routed -j 4
 
 # every stage from a clean checkout, the whole sign-off run and the project's own checks
 .PHONY: signoff
-signoff: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds $(PNR_LOGS)/clock_report.log check-floorplan
+signoff: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds $(PNR_LOGS)/clock_report.log check-floorplan \
+		check-bump-sources check-cells check-macro-m4
 	signoff run signoff/$(TOP).toml -j 8

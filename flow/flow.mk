@@ -68,27 +68,27 @@ place: $(PNR_DIR)/9_detail_place.odb
 cts pnr: $(PNR_DIR)/10_clock_tree.odb $(PNR_LOGS)/clock_report.log
 
 # each stage reads the checkpoint of the one before
-PNR_COMMON := flow/setup.tcl flow/flow.mk
-$(PNR_DIR)/1_floorplan.odb: flow/floorplan.tcl $(PNR_COMMON) $(SYN_NETLIST) $(FUNC_SDC)
-$(PNR_DIR)/2_macros.odb: flow/macros.tcl $(PNR_COMMON) $(PNR_DIR)/1_floorplan.odb
-$(PNR_DIR)/3_pins.odb: flow/pins.tcl $(PNR_COMMON) $(PNR_DIR)/2_macros.odb
-$(PNR_DIR)/4_power.odb: flow/power.tcl $(PNR_COMMON) $(PNR_DIR)/3_pins.odb
-$(PNR_DIR)/5_taps.odb: flow/taps.tcl $(PNR_COMMON) $(PNR_DIR)/4_power.odb
-$(PNR_DIR)/6_scan_swap.odb: flow/scan_swap.tcl $(PNR_COMMON) $(PNR_DIR)/5_taps.odb
-$(PNR_DIR)/7_global_place.odb: flow/global_place.tcl $(PNR_COMMON) $(PNR_DIR)/6_scan_swap.odb
-$(PNR_DIR)/8_scan_stitch.odb: flow/scan_stitch.tcl $(PNR_COMMON) $(PNR_DIR)/7_global_place.odb
-$(PNR_DIR)/9_detail_place.odb: flow/detail_place.tcl $(PNR_COMMON) $(PNR_DIR)/8_scan_stitch.odb
-$(PNR_DIR)/10_clock_tree.odb: flow/clock_tree.tcl $(PNR_COMMON) $(PNR_DIR)/9_detail_place.odb
+PNR_COMMON := $(call stamped,flow/setup.tcl flow/flow.mk)
+$(PNR_DIR)/1_floorplan.odb: $(call stamped,flow/floorplan.tcl) $(PNR_COMMON) $(SYN_NETLIST) $(call stamped,$(FUNC_SDC))
+$(PNR_DIR)/2_macros.odb: $(call stamped,flow/macros.tcl) $(PNR_COMMON) $(PNR_DIR)/1_floorplan.odb
+$(PNR_DIR)/3_pins.odb: $(call stamped,flow/pins.tcl) $(PNR_COMMON) $(PNR_DIR)/2_macros.odb
+$(PNR_DIR)/4_power.odb: $(call stamped,flow/power.tcl) $(PNR_COMMON) $(PNR_DIR)/3_pins.odb
+$(PNR_DIR)/5_taps.odb: $(call stamped,flow/taps.tcl) $(PNR_COMMON) $(PNR_DIR)/4_power.odb
+$(PNR_DIR)/6_scan_swap.odb: $(call stamped,flow/scan_swap.tcl) $(PNR_COMMON) $(PNR_DIR)/5_taps.odb
+$(PNR_DIR)/7_global_place.odb: $(call stamped,flow/global_place.tcl) $(PNR_COMMON) $(PNR_DIR)/6_scan_swap.odb
+$(PNR_DIR)/8_scan_stitch.odb: $(call stamped,flow/scan_stitch.tcl) $(PNR_COMMON) $(PNR_DIR)/7_global_place.odb
+$(PNR_DIR)/9_detail_place.odb: $(call stamped,flow/detail_place.tcl) $(PNR_COMMON) $(PNR_DIR)/8_scan_stitch.odb
+$(PNR_DIR)/10_clock_tree.odb: $(call stamped,flow/clock_tree.tcl) $(PNR_COMMON) $(PNR_DIR)/9_detail_place.odb
 
 $(PNR_DIR)/%.odb:
 	mkdir -p $(PNR_LOGS) $(PNR_REPORTS)
-	$(ROUTER_RUN) $< > $(PNR_LOGS)/$*.log 2>&1 \
+	$(ROUTER_RUN) $(call source,$<) > $(PNR_LOGS)/$*.log 2>&1 \
 		|| { tail -20 $(PNR_LOGS)/$*.log; exit 1; }
 	test -s $@
 
 # insertion and skew of the tree, against the limits
-$(PNR_LOGS)/clock_report.log: scripts/clock_report.tcl $(PNR_COMMON) $(PNR_DIR)/10_clock_tree.odb
-	CLOCK_STAGE=10_clock_tree $(ROUTER_RUN) $< > $@.part 2>&1 || { cat $(PNR_REPORTS)/clock_report.txt; exit 1; }
+$(PNR_LOGS)/clock_report.log: $(call stamped,scripts/clock_report.tcl) $(PNR_COMMON) $(PNR_DIR)/10_clock_tree.odb
+	CLOCK_STAGE=10_clock_tree $(ROUTER_RUN) $(call source,$<) > $@.part 2>&1 || { cat $(PNR_REPORTS)/clock_report.txt; exit 1; }
 	mv $@.part $@
 	cat $(PNR_REPORTS)/clock_report.txt
 
@@ -102,7 +102,7 @@ $(PNR_DIR)/cts.def: $(PNR_DIR)/10_clock_tree.odb
 # picture of the placed tree
 layout-image: doc/layout.png
 
-doc/layout.png: $(PNR_DIR)/cts.def scripts/layout_image.tcl
+doc/layout.png: $(PNR_DIR)/cts.def $(call stamped,scripts/layout_image.tcl)
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) MACRO_NAMES="fakeram_256x64 fakeram7_256x32" \
 		LAYOUT_DEF=$< LAYOUT_PNG=$(abspath $@) LAYOUT_WIDTH=700 \
 		$(OPENROAD) -no_init -exit scripts/layout_image.tcl > $(PNR_LOGS)/layout_image.log 2>&1
