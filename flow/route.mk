@@ -16,12 +16,12 @@ $(PNR_DIR)/%: export FILL_CELLS := $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FI
 route: $(PNR_DIR)/final.odb
 gds: $(PNR_DIR)/final.gds
 
-ROUTE_COMMON := $(PNR_COMMON) flow/route_setup.tcl flow/route.mk
-$(PNR_DIR)/11_cts_repair.odb: flow/cts_repair.tcl $(ROUTE_COMMON) $(PNR_DIR)/10_clock_tree.odb
-$(PNR_DIR)/12_global_route.odb: flow/global_route.tcl $(ROUTE_COMMON) $(PNR_DIR)/11_cts_repair.odb
-$(PNR_DIR)/13_detail_route.odb: flow/detail_route.tcl $(ROUTE_COMMON) $(PNR_DIR)/12_global_route.odb
-$(PNR_DIR)/14_fill.odb: flow/fill.tcl $(ROUTE_COMMON) $(PNR_DIR)/13_detail_route.odb
-$(PNR_DIR)/final.odb: flow/finish.tcl $(ROUTE_COMMON) $(PNR_DIR)/14_fill.odb
+ROUTE_COMMON := $(PNR_COMMON) $(call stamped,flow/route_setup.tcl flow/route.mk)
+$(PNR_DIR)/11_cts_repair.odb: $(call stamped,flow/cts_repair.tcl) $(ROUTE_COMMON) $(PNR_DIR)/10_clock_tree.odb
+$(PNR_DIR)/12_global_route.odb: $(call stamped,flow/global_route.tcl) $(ROUTE_COMMON) $(PNR_DIR)/11_cts_repair.odb
+$(PNR_DIR)/13_detail_route.odb: $(call stamped,flow/detail_route.tcl) $(ROUTE_COMMON) $(PNR_DIR)/12_global_route.odb
+$(PNR_DIR)/14_fill.odb: $(call stamped,flow/fill.tcl) $(ROUTE_COMMON) $(PNR_DIR)/13_detail_route.odb
+$(PNR_DIR)/final.odb: $(call stamped,flow/finish.tcl) $(ROUTE_COMMON) $(PNR_DIR)/14_fill.odb
 
 # written by the last stage beside its database
 $(PNR_DIR)/final.def $(PNR_DIR)/final.v: $(PNR_DIR)/final.odb
@@ -32,8 +32,51 @@ $(PNR_DIR)/final.def $(PNR_DIR)/final.v: $(PNR_DIR)/final.odb
 GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PNR_LEFS)
 GDS_LIBRARIES := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(PNR_DIR)/final.gds: scripts/gds_merge.py flow/route.mk $(PNR_DIR)/final.def
+$(PNR_DIR)/final.gds: $(call stamped,scripts/gds_merge.py flow/route.mk) $(PNR_DIR)/final.def
 	$(KLAYOUT_PYTHON) scripts/gds_merge.py --def $(PNR_DIR)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 		$(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_LIBRARIES)) --abstract '^fakeram' \
 		--out $@ > $(PNR_LOGS)/gds_merge.log 2>&1 || { cat $(PNR_LOGS)/gds_merge.log; exit 1; }
 	cat $(PNR_LOGS)/gds_merge.log
+
+# supply sources of the drop analysis, from the straps of the final layout
+BUMP_SOURCES = $(PYTHON) scripts/bump_sources.py --def $(PNR_DIR)/final.def --pitch 50 --pad 16 --step 2
+
+.PHONY: bump-sources check-bump-sources
+
+bump-sources: $(PNR_DIR)/final.def
+	$(BUMP_SOURCES) --out signoff/bumps.toml
+
+check-bump-sources: $(PNR_DIR)/final.def
+	$(BUMP_SOURCES) --out $(PNR_REPORTS)/bumps.toml
+	cmp -s $(PNR_REPORTS)/bumps.toml signoff/bumps.toml \
+		|| { echo "signoff/bumps.toml is not the straps' own: run make bump-sources"; exit 1; }
+
+# threshold flavours of the final cells
+.PHONY: check-cells check-cells-bad
+
+check-cells: $(PNR_DIR)/final.def
+	$(PYTHON) scripts/check_cells.py --def $< | tee $(PNR_REPORTS)/check_cells.txt
+
+# a copy with every RVT cell turned SLVT, which the check must refuse
+$(PNR_DIR)/bad/final.def: $(PNR_DIR)/final.def
+	mkdir -p $(dir $@)
+	awk '/^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
+		inside && $$1 == "-" { sub(/_ASAP7_75t_R /, "_ASAP7_75t_SL ") } { print }' $< > $@
+
+check-cells-bad: $(PNR_DIR)/bad/final.def
+	status=0; $(PYTHON) scripts/check_cells.py --def $< > $(PNR_REPORTS)/check_cells_bad.txt || status=$$?; \
+	cat $(PNR_REPORTS)/check_cells_bad.txt; \
+	test $$status -eq 1 && grep -q '^FAIL SLVT share' $(PNR_REPORTS)/check_cells_bad.txt
+
+# M4 of the block beside the memories' pins and stripes, since sign-off's deck also counts the
+# memory view's own shapes
+CHECK_MACRO_M4 = $(KLAYOUT_PYTHON) scripts/check_macro_m4.py $(PNR_DIR)/final.gds --top $(TOP)
+
+.PHONY: check-macro-m4 check-macro-m4-bad
+
+check-macro-m4: $(PNR_DIR)/final.gds
+	$(CHECK_MACRO_M4) --report $(PNR_REPORTS)/check_macro_m4.txt
+
+check-macro-m4-bad: $(PNR_DIR)/final.gds
+	status=0; $(CHECK_MACRO_M4) --plant --report $(PNR_REPORTS)/check_macro_m4_bad.txt || status=$$?; \
+	test $$status -eq 1 && grep -q '^M4.S.2 FAIL' $(PNR_REPORTS)/check_macro_m4_bad.txt

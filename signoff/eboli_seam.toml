@@ -1,4 +1,4 @@
-include = "signoff/eboli_seam.limits.toml"
+include = ["signoff/eboli_seam.limits.toml", "signoff/bumps.toml"]
 design = "design.json"
 
 [files]
