@@ -37,8 +37,9 @@ $(STAMP_DIR)/%.sha: %
 include tools/tools.mk
 -include flow/flow.mk
 -include flow/route.mk
+include tools/gatesim.mk
 
-.PHONY: synth count eqcheck early clean
+.PHONY: synth count equiv early clean
 
 synth: $(SYN_NETLIST)
 
@@ -65,7 +66,7 @@ $(SYN_DIR)/$(TOP).count.txt: $(SYN_NETLIST)
 	@mv $@.new $@
 
 # netlist against the RTL
-eqcheck: $(SYN_NETLIST)
+equiv: $(SYN_NETLIST)
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_IN)/lib
 	@echo "reference and inputs in $(EQ_IN)"
@@ -77,9 +78,9 @@ eqcheck: $(SYN_NETLIST)
 	$(EQ_RUN)
 
 # routed netlist against the RTL
-.PHONY: eqcheck-routed
+.PHONY: equiv-routed
 
-eqcheck-routed: $(EQR_NETLIST)
+equiv-routed: $(EQR_NETLIST)
 	rm -rf $(EQR_DIR)
 	mkdir -p $(EQR_IN)/lib
 	@echo "reference and inputs in $(EQR_IN)"
@@ -114,18 +115,18 @@ ci-function:
 	$(PYTHON) model/check_range.py > $(CI_DIR)/range.log 2>&1 || { cat $(CI_DIR)/range.log; exit 1; }
 	signoff run signoff/$(TOP).toml --only $(CI_FUNCTION) --out $(CI_DIR)/function -j 4
 
-ci-layout: count eqcheck check-floorplan check-floorplan-bad
+ci-layout: count equiv check-floorplan check-floorplan-bad
 	$(MAKE) early
 	$(MAKE) route gds
-	$(MAKE) eqcheck-routed
+	$(MAKE) equiv-routed
 	$(MAKE) ci-routed
 
 ci-routed: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds check-bump-sources check-cells check-cells-bad \
-		check-macro-m4 check-macro-m4-bad
+		check-macro-m4 check-macro-m4-bad scan-sim scan-sim-bad xsim xsim-bad
 	signoff run signoff/$(TOP).toml --only $(CI_ROUTED) --out $(CI_DIR)/routed -j 4
 
 # every stage from a clean checkout, the whole sign-off run and the project's own checks
 .PHONY: signoff
 signoff: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds $(PNR_LOGS)/clock_report.log check-floorplan \
-		check-bump-sources check-cells check-macro-m4
+		check-bump-sources check-cells check-macro-m4 scan-sim xsim
 	signoff run signoff/$(TOP).toml -j 8

@@ -53,8 +53,8 @@ First review
      - high
      - Sources on the M9 straps under each 16 um bump pad, a grid sized for
        3 W/mm2, clocks gated on idle macros.
-     - the ir check of the first whole sign-off run (runs/signoff.rst): 0.78%
-       fed over the M9 pin shapes; the bump-pad sources are still open
+     - the ir check of the recorded whole sign-off run (runs/signoff.rst),
+       fed at 24 bump pads a rail (``signoff/bumps.toml``)
    * - DR-5
      - A commit applied at a band start reached pixels of the previous band still
        in the pipeline and its traceback.
@@ -77,7 +77,8 @@ First review
      - medium
      - Every clock gate opens while its domain's synchronized reset is
        asserted, and the least reset length is four cycles.
-     - ``test=core_reset_even``, ``test=core_reset_odd``, four-state simulation
+     - ``test=core_reset_even``, ``test=core_reset_odd``, the four-state reset
+       run of the routed netlist (``make xsim``, tests/gatesim/README.rst)
    * - DR-8
      - A band height that is not a multiple of 8 left a cell row without a seam,
        which the next frame read.

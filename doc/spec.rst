@@ -500,7 +500,11 @@ The power grid has M1 and M2 rails, M5 and M6 straps at 5.4 um pitch over the
 logic, M7 straps of 0.544 um at 10.8 um, and an M8 and M9 mesh of 1.6 um straps
 at 8 um pitch, with the macros joined by M5 straps to their M4 supply pins. The
 supply is fed from bumps 50 um apart for each rail with 16 um pads, so the
-sources are the M9 strap segments under each pad.
+sources are the M9 strap segments under each pad. The drop analysis takes the
+two rails' pad grids centred on the die and offset by half a pitch in both
+axes, and counts only pads that lie wholly over the die, 24 for each rail.
+``scripts/bump_sources.py`` writes these points, 2 um apart along each strap
+under a pad, into ``signoff/bumps.toml``.
 
 Free area for the late change is kept around the cells that take P2 in the
 tiles and around the census registers from which the gradient is computed, by

@@ -3,7 +3,7 @@ Synthesis
 
 ``eboli_seam`` is synthesized flat at the SS corner of ASAP7 by ``make synth``,
 which writes ``build/syn/eboli_seam.v`` with its reports. ``make count`` counts
-the netlist and ``make eqcheck`` proves it equal to the RTL. The tools, their
+the netlist and ``make equiv`` proves it equal to the RTL. The tools, their
 settings and the job of the equivalence check are described in
 ``tools/README.rst``. Figures name their run in ``runs.csv`` (rows S1 to S6).
 The present netlist is that of S6, at ``SEARCH_RANGE`` 56, whose SHA-256 starts
@@ -159,7 +159,7 @@ array (``queue`` in ``frame_buffer``, ``window_left`` and ``right_taps`` in
 ``warp_blend``, ``store_rdata`` in ``seam_dp``), so the check lets an x match
 either value. The faulty copy of the datapath gate was not found within the
 budget of one hour. The check then ends without an answer, which fails
-``make eqcheck`` as a difference does, but it says less.
+``make equiv`` as a difference does, but it says less.
 
 Constraints
 -----------
