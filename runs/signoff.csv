@@ -1,0 +1,18 @@
+name,figure,value
+eboli_seam,bench_cycles,68424
+eboli_seam,bench_mpixels_per_s,604.5
+eboli_seam,bench_traffic_end_ns,54320.4
+eboli_seam,bench_traffic_start_ns,114.8
+eboli_seam,cell_area_um2,16110.6
+eboli_seam,core_area_um2,60991.1
+eboli_seam,die_area_um2,62955.2
+eboli_seam,excepted_endpoints,308
+eboli_seam,exceptions,14
+eboli_seam,hold_slack_ns,0.005273
+eboli_seam,max_delays_ns,0.8
+eboli_seam,period_ns,0.8
+eboli_seam,power_mw,139.56
+eboli_seam,setup_slack_ns,0.018482
+eboli_seam,synth_cells,84784
+eboli_seam,timed_endpoints,83326
+eboli_seam,wire_length_um,919353
