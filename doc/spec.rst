@@ -437,7 +437,13 @@ Scan: every flop is on one of 16 chains (``scan_in[15:0]`` to
 ``scan_out[15:0]``), with separate chains for each clock domain, stitched by
 placement after synthesis. ``scan_en`` drives the test enable of every clock
 gate. The RTL has the scan ports, with ``scan_out`` tied low until the chains
-are stitched.
+are stitched. The chains are shared between the domains by their flop counts,
+so the 19,368 flops of ``clk`` fill chains 0 to 14 with 1,291 or 1,292 flops
+each, and the 136 flops of ``reg_clk`` make chain 15. A shorter chain 15 costs
+no test time, since the longest chain sets the shift count. No chain ends on
+the first stage of a synchronizer. ASAP7's scan flops have only an inverted
+output, so a chain inverts at every stage, and a chain with an odd count of
+inversions in all reads its pattern inverted at ``scan_out``.
 
 Floorplan
 ---------
