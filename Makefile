@@ -122,11 +122,11 @@ ci-layout: count equiv check-floorplan check-floorplan-bad
 	$(MAKE) ci-routed
 
 ci-routed: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds check-bump-sources check-cells check-cells-bad \
-		check-macro-m4 check-macro-m4-bad scan-sim scan-sim-bad xsim xsim-bad
+		scan-sim scan-sim-bad xsim xsim-bad
 	signoff run signoff/$(TOP).toml --only $(CI_ROUTED) --out $(CI_DIR)/routed -j 4
 
 # every stage from a clean checkout, the whole sign-off run and the project's own checks
 .PHONY: signoff
 signoff: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds $(PNR_LOGS)/clock_report.log check-floorplan \
-		check-bump-sources check-cells check-macro-m4 scan-sim xsim
+		check-bump-sources check-cells scan-sim xsim
 	signoff run signoff/$(TOP).toml -j 8

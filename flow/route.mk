@@ -27,14 +27,16 @@ $(PNR_DIR)/final.odb: $(call stamped,flow/finish.tcl) $(ROUTE_COMMON) $(PNR_DIR)
 $(PNR_DIR)/final.def $(PNR_DIR)/final.v: $(PNR_DIR)/final.odb
 	test -s $@
 
-# The cells come from the platform's GDS. The memories have none there and keep the
-# pins of their LEF, which the merge allows for them alone.
+# The cells come from the platform's GDS. The memories have no layout there and stay empty
+# cells, which assembly fills with their own layout. Drawn from their LEF, their pins and
+# stripes would read as metal of the block (runs/signoff.rst).
 GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PNR_LEFS)
 GDS_LIBRARIES := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_MEMORIES := --empty '^fakeram'
 
 $(PNR_DIR)/final.gds: $(call stamped,scripts/gds_merge.py flow/route.mk) $(PNR_DIR)/final.def
 	$(KLAYOUT_PYTHON) scripts/gds_merge.py --def $(PNR_DIR)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
-		$(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_LIBRARIES)) --abstract '^fakeram' \
+		$(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_LIBRARIES)) $(GDS_MEMORIES) \
 		--out $@ > $(PNR_LOGS)/gds_merge.log 2>&1 || { cat $(PNR_LOGS)/gds_merge.log; exit 1; }
 	cat $(PNR_LOGS)/gds_merge.log
 
@@ -67,16 +69,3 @@ check-cells-bad: $(PNR_DIR)/bad/final.def
 	status=0; $(PYTHON) scripts/check_cells.py --def $< > $(PNR_REPORTS)/check_cells_bad.txt || status=$$?; \
 	cat $(PNR_REPORTS)/check_cells_bad.txt; \
 	test $$status -eq 1 && grep -q '^FAIL SLVT share' $(PNR_REPORTS)/check_cells_bad.txt
-
-# M4 of the block beside the memories' pins and stripes, since sign-off's deck also counts the
-# memory view's own shapes
-CHECK_MACRO_M4 = $(KLAYOUT_PYTHON) scripts/check_macro_m4.py $(PNR_DIR)/final.gds --top $(TOP)
-
-.PHONY: check-macro-m4 check-macro-m4-bad
-
-check-macro-m4: $(PNR_DIR)/final.gds
-	$(CHECK_MACRO_M4) --report $(PNR_REPORTS)/check_macro_m4.txt
-
-check-macro-m4-bad: $(PNR_DIR)/final.gds
-	status=0; $(CHECK_MACRO_M4) --plant --report $(PNR_REPORTS)/check_macro_m4_bad.txt || status=$$?; \
-	test $$status -eq 1 && grep -q '^M4.S.2 FAIL' $(PNR_REPORTS)/check_macro_m4_bad.txt

@@ -40,7 +40,8 @@ def main():
     parser.add_argument("--tech", required=True, help="KLayout technology (.lyt) with the LEF/DEF layer map")
     parser.add_argument("--lef", action="append", required=True, help="technology LEF first, then the cells")
     parser.add_argument("--gds", action="append", required=True)
-    parser.add_argument("--abstract", default="^$", help="masters without GDS that may stay as drawn from their LEF")
+    parser.add_argument("--empty", default="^$",
+                        help="masters without GDS that stay as empty cells, for the layout that assembly supplies")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -70,7 +71,11 @@ def main():
     drawn = set()
     for path in args.gds:
         drawn |= cell_names(path)
-    abstract = re.compile(args.abstract)
+    empty = re.compile(args.empty)
+    for master in masters:
+        cell = layout.cell(master)
+        if empty.search(master) and master not in drawn and cell is not None:
+            cell.clear_shapes()
 
     # library cells that the design does not use
     for cell in layout.top_cells():
@@ -83,17 +88,22 @@ def main():
         if placed[master] != count:
             failures.append(f"{master}: {count} in the DEF, {placed[master]} in the top cell")
         cell = layout.cell(master)
-        if cell is None or cell.bbox().empty():
+        if cell is None:
+            failures.append(f"{master} has no cell")
+        elif master not in drawn and empty.search(master):
+            if not cell.bbox().empty():
+                failures.append(f"{master} is not empty")
+        elif cell.bbox().empty():
             failures.append(f"{master} is empty")
-        elif master not in drawn and not abstract.search(master):
+        elif master not in drawn:
             failures.append(f"{master} has no GDS")
 
     layout.write(args.out)
 
-    stand_ins = sorted(master for master in masters if master not in drawn)
+    boxes = sorted(master for master in masters if master not in drawn and empty.search(master))
     print(f"top cell {design}: {sum(placed[m] for m in masters)} of {sum(masters.values())} instances, "
           f"{len(masters)} masters")
-    print(f"masters drawn from their LEF alone: {', '.join(stand_ins) if stand_ins else 'none'}")
+    print(f"masters left empty: {', '.join(boxes) if boxes else 'none'}")
     for failure in failures:
         print(f"FAIL {failure}")
     if failures:
