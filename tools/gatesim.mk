@@ -9,7 +9,8 @@ SCAN_SIM_RUN = -- $(SIMULATOR) sim -nospecify --timescale 1ns/1ps --top scan_shi
 SCAN_SIM_DAMAGED_CHAIN := 7
 
 # four-state reset run from X, with the kit's cell models and no timing
-XSIM = $(PYTHON) scripts/reset_x_sim.py --top $(TOP) --netlist $(GATESIM_NETLIST)
+XSIM_TESTBENCH ?= tests/gatesim/reset_x_tb.sv
+XSIM = $(PYTHON) scripts/reset_x_sim.py --top $(TOP) --netlist $(GATESIM_NETLIST) --testbench $(XSIM_TESTBENCH)
 XSIM_RUN = -- $(SIMULATOR) sim -nospecify --timescale 1ns/1ps --top reset_x_tb
 XSIM_DAMAGED_REGISTER := u_frame.u_buffer.head_valid
 
