@@ -37,6 +37,7 @@ $(STAMP_DIR)/%.sha: %
 include tools/tools.mk
 -include flow/flow.mk
 -include flow/route.mk
+-include flow/handoff.mk
 include tools/gatesim.mk
 
 .PHONY: synth count equiv early clean
@@ -128,5 +129,5 @@ ci-routed: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds check-bump-sources check-ce
 # every stage from a clean checkout, the whole sign-off run and the project's own checks
 .PHONY: signoff
 signoff: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds $(PNR_LOGS)/clock_report.log check-floorplan \
-		check-bump-sources check-cells scan-sim xsim
+		check-bump-sources check-cells scan-sim xsim handoff check-handoff
 	signoff run signoff/$(TOP).toml -j 8
