@@ -37,6 +37,7 @@ $(STAMP_DIR)/%.sha: %
 include tools/tools.mk
 -include flow/flow.mk
 -include flow/route.mk
+-include flow/eco.mk
 -include flow/handoff.mk
 include tools/gatesim.mk
 
@@ -111,16 +112,19 @@ CI_ROUTED := placement,macros,grid,routing,sdc,constrained,exceptions,slack,elec
 ci:
 	$(MAKE) -j2 ci-function ci-layout
 
-ci-function:
+ci-function: $(ECO_DIR)/design.json
 	mkdir -p $(CI_DIR)
 	$(PYTHON) model/check_range.py > $(CI_DIR)/range.log 2>&1 || { cat $(CI_DIR)/range.log; exit 1; }
 	signoff run signoff/$(TOP).toml --only $(CI_FUNCTION) --out $(CI_DIR)/function -j 4
+	$(PYTHON) $(ECO_SRC)/model/check_range.py > $(CI_DIR)/eco_range.log 2>&1 || { cat $(CI_DIR)/eco_range.log; exit 1; }
+	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench --out $(CI_DIR)/eco-function -j 4
 
 ci-layout: count equiv check-floorplan check-floorplan-bad
 	$(MAKE) early
 	$(MAKE) route gds
 	$(MAKE) equiv-routed
 	$(MAKE) ci-routed
+	$(MAKE) eco-checks
 
 ci-routed: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds check-bump-sources check-cells check-cells-bad \
 		scan-sim scan-sim-bad xsim xsim-bad
@@ -131,3 +135,4 @@ ci-routed: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds check-bump-sources check-ce
 signoff: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds $(PNR_LOGS)/clock_report.log check-floorplan \
 		check-bump-sources check-cells scan-sim xsim handoff check-handoff
 	signoff run signoff/$(TOP).toml -j 8
+	$(MAKE) --no-print-directory eco-signoff

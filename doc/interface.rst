@@ -243,22 +243,30 @@ address not in the table reads 0 and ignores writes.
      - [1:0] right shift of the disparity gradient in the seam cost
    * - 0x02C
      - ``GRAD_THRESHOLD``
-     - RO
-     - 0
-     - reserved for the gradient threshold of a later revision; reads 0, writes ignored
+     - RW
+     - 255
+     - [7:0] gradient above which P2 is halved for the pixel; bits [31:8] of a write are ignored
 
-Reads of ``P1`` to ``GSHIFT`` return the shadow values, not the values in force.
-A write keeps the field's bits and then clamps, so a ``HEIGHT`` write of 0x200
-stores 1 and a ``P2`` write of 0x1FF stores 231. ``STATUS.band`` is the index of
-the last band started, and ``STATUS.frame_count`` counts the bands given index 0
+Reads of ``P1`` to ``GRAD_THRESHOLD`` return the shadow values, not the values
+in force. A write keeps the field's bits and then clamps, so a ``HEIGHT`` write
+of 0x200 stores 1 and a ``P2`` write of 0x1FF stores 231. ``GRAD_THRESHOLD`` has
+no clamp, so a write of 0x1FF stores 255. ``STATUS.band`` is the index of the
+last band started, and ``STATUS.frame_count`` counts the bands given index 0
 since the last core reset; a commit with clear leaves it alone.
+
+``GRAD_THRESHOLD`` was added by an ECO after the first sign-off, and ``ID`` did
+not change with it. Software tells the two revisions apart by reading
+``GRAD_THRESHOLD`` after a register-domain reset, before writing it. The
+address reads 255 with the threshold and 0 in the earlier revision, where it
+was reserved and ignored writes.
 
 Commit
 ~~~~~~
 
 A write of ``COMMIT`` with go set opens a commit: the register side raises its
-request with the shadow values and the clear bit as payload. While a commit is
-open (``STATUS.busy``, request or synchronized acknowledge high), writes to the
+request with the shadow values (``P1`` to ``GRAD_THRESHOLD``) and the clear bit
+as payload. While a commit is open (``STATUS.busy``, request or synchronized
+acknowledge high), writes to the
 shadow registers and to ``COMMIT`` are ignored, so software polls ``STATUS.busy``
 before it writes. The core takes the payload as its pending configuration and
 raises the acknowledge; the register side then lowers the request and the core

@@ -59,8 +59,8 @@ gives 0.
 
 The census unit also gives the left view's horizontal luma gradient of the
 centre, ``grad = |Y(x+1, y) - Y(x-1, y)|`` (8 bits), where a neighbour outside
-the band takes the centre's luma. It is carried to the aggregation array for the
-late change and is not used by the present function.
+the band takes the centre's luma. It is carried to the aggregation array, where
+it selects the P2 of the pixel (Gradient threshold).
 
 Matching cost
 ~~~~~~~~~~~~~
@@ -71,12 +71,35 @@ For every pixel and every disparity d in 0 to D-1::
 
 where ``censusR(x - d, y)`` is taken as 0 when x - d < 0. C is 0 to 24 (5 bits).
 
+Gradient threshold
+~~~~~~~~~~~~~~~~~~
+
+P2 is halved at every pixel whose left-view gradient is strictly greater than
+the register ``GRAD_THRESHOLD`` (T, 8 bits, 0 to 255)::
+
+   P2(x, y) = P2 >> 1     when grad(x, y) > T      0 to 115
+   P2(x, y) = P2          otherwise                0 to 231
+
+P2 is the register ``P2`` (0 to 231), and grad is the 8-bit gradient of the
+census unit. P2(x, y) belongs to the pixel whose path costs are computed, not
+to the pixel that a path comes from. T is a band setting like P1 and P2, so a
+band uses one threshold throughout. With T = 255, the reset value, no pixel is
+halved and the function is that of the design before the threshold.
+
+The threshold was added after the first sign-off of the block, and is made as
+an ECO on the frozen, routed design. The frozen RTL and layout scripts stay as
+they are, and the changes to the RTL, the model and the tests are applied as a
+patch to a copy.
+
 Path aggregation
 ~~~~~~~~~~~~~~~~
 
 Four paths are aggregated: left (from (x-1, y)), upper-left (from
-(x-1, y-1)), up (from (x, y-1)) and upper-right (from (x+1, y-1)). P1 and P2
-are the values of the registers ``P1`` (0 to 255) and ``P2`` (0 to 231).
+(x-1, y-1)), up (from (x, y-1)) and upper-right (from (x+1, y-1)). P1 is the
+value of the register ``P1`` (0 to 255), and P2(x, y) is the P2 of the pixel
+under Gradient threshold. P2(x, y) takes the place of P2 wherever the four
+recurrences use it, also in the cap of the left path's second stage (Internal
+streams).
 
 Upper paths. For r in upper-left, up and upper-right, with p the pixel that the
 path comes from::
@@ -84,13 +107,14 @@ path comes from::
    Lr(x, y, d) = C(x, y, d) + min( Lr(p, d),
                                    Lr(p, d-1) + P1,
                                    Lr(p, d+1) + P1,
-                                   Mr(p) + P2 ) - Mr(p)
+                                   Mr(p) + P2(x, y) ) - Mr(p)
    Mr(p) = min over k of Lr(p, k)
 
 Terms at d-1 < 0 or d+1 > D-1 are left out. When p lies outside the band (the
 first row of the band, column -1 or column 256), ``Lr(x, y, d) = C(x, y, d)``.
-Since every term of the minimum is at least Mr(p) and at most Mr(p) + P2, Lr is
-0 to 24 + P2, which is at most 255, and is stored in 8 bits unsigned.
+Since every term of the minimum is at least Mr(p) and at most Mr(p) + P2(x, y),
+Lr is 0 to 24 + P2(x, y), which is at most 255, and is stored in 8 bits
+unsigned.
 
 Left path. The left path closes its loop within one pixel slot, so its range
 minimum is taken from two pixels back. The subtracted amount s(x) is that
@@ -103,23 +127,26 @@ minimum moved onto the scale of L(x-1)::
    L(x, y, d) = C(x, y, d) + min( L(x-1, y, d),
                                   L(x-1, y, d-1) + P1,
                                   L(x-1, y, d+1) + P1,
-                                  s(x) + P2 ) - s(x)      x >= 1
+                                  s(x) + P2(x, y) ) - s(x)      x >= 1
 
 With St(x) the sum of all amounts subtracted up to x, St(x) equals the
 unnormalised minimum at x-2, so the P2 term always compares values of one
 scale. The range follows:
 
-* upper bound: the P2 term bounds the minimum, so L <= 24 + P2 <= 255;
-* lower bound: L(x, d) >= min(M(x-1) - M(x-2), P2) on the unnormalised scale,
-  and M(x-1) - M(x-2) >= min(0, P2 - 24), so L >= 0 when P2 >= 24 and
-  L >= P2 - 24 >= -24 otherwise.
+* upper bound: the P2 term bounds the minimum, so L <= 24 + P2(x, y) <= 255;
+* lower bound: L(x, d) >= min(M(x-1) - M(x-2), P2(x, y)) on the unnormalised
+  scale, and M(x-1) - M(x-2) >= min(0, P2(x-1, y) - 24), so
+  L(x, d) >= min(0, P2(x-1, y) - 24) >= -24.
 
-The left path is therefore held as a 10-bit signed value, two bits wider than
-the stored paths, with no floor or clamp. The model asserts the range [-24, 255]
-over long random rows at P2 = 0, 8, 23 and 231. s(x) is the rise of the
-unnormalised minimum from x-3 to x-2, which the straight path bounds by 24, so
-s(x) lies in [-24, 24] and is held as a 6-bit signed value or wider.
-s(x) is cleared at every row start.
+Halving lowers only the P2 term, and P2(x, y) stays within 0 to 231, so the
+range is the same as with a constant P2. The left path is therefore held as a
+10-bit signed value, two bits wider than the stored paths, with no floor or
+clamp. ``model/check_range.py`` confirms the range [-24, 255] over long random
+rows at P2 = 0, 8, 23, 96 and 231, with P2 constant and with P2 changing
+between the full and the halved value from pixel to pixel and in runs of
+columns. s(x) is the rise of the unnormalised minimum from x-3 to x-2, which
+the straight path bounds by 24, so s(x) lies in [-24, 24] and is held as a
+6-bit signed value or wider. s(x) is cleared at every row start.
 
 Path sum. ``S(x, y, d) = L + L_ul + L_u + L_ur`` is -24 to 1020 and is held as
 an 11-bit signed value.
@@ -293,7 +320,9 @@ stage group take their own copy only from the active configuration, when the
 band-start marker reaches them, and the traceback latches its band's height and
 index when the band's last cell row is done. A commit at any time therefore
 applies from the next band start, and a band is never processed with mixed
-settings.
+settings. The settings are the fields of ``P1`` to ``GRAD_THRESHOLD``
+(interface.rst), and the aggregation group takes the threshold together with P1
+and P2.
 
 Pipeline
 --------
@@ -390,11 +419,12 @@ the band, with its payload. Disparities leave ``disp_select`` exactly
 
 The left path's loop closes in exactly two cycles. Stage one (cycle A) forms
 the minimum A of the three terms from L(x-1). Stage two (cycle B) applies the P2
-term as a cap, ``L = (A < s + P2) ? A + C - s : C + P2``, which equals the
-recurrence and lets s(x) arrive a cycle later. Each disparity keeps L + P1
-beside L, so stage one only compares, also across tile boundaries. The range
-minimum m(x-2) is a radix-4 tree (first level in the tile in cycle A, second in
-``agg_array`` in cycle B, root with the offset arithmetic in the next cycle A).
+term as a cap, ``L = (A < s + P2(x, y)) ? A + C - s : C + P2(x, y)``, which
+equals the recurrence and lets s(x) arrive a cycle later. Each disparity keeps
+L + P1 beside L, so stage one only compares, also across tile boundaries. The
+range minimum m(x-2) is a radix-4 tree (first level in the tile in cycle A,
+second in ``agg_array`` in cycle B, root with the offset arithmetic in the next
+cycle A).
 The three upper paths read the previous row's costs once a slot and have no
 loop inside a row, so each lane of two disparities time-shares one unit per path
 between cycle A and cycle B.

@@ -72,6 +72,7 @@ def main():
     parser.add_argument("--netlist", default="build/pnr/final.v")
     parser.add_argument("--out", default="build/gatesim/xsim")
     parser.add_argument("--damage", metavar="REGISTER", help="a one-bit register behind a control output")
+    parser.add_argument("--testbench", default=str(TESTBENCH))
     parser.add_argument("simulator", nargs=argparse.REMAINDER, help="-- and the simulator command")
     args = parser.parse_args()
     command = args.simulator[1:] if args.simulator[:1] == ["--"] else args.simulator
@@ -95,7 +96,7 @@ def main():
 
     cells = out / "cells.v"
     library.write_cells(netlist.cells(), cells, "table")
-    files = [TESTBENCH, cells.resolve(), *library.own_files, simulated]
+    files = [Path(args.testbench).resolve(), cells.resolve(), *library.own_files, simulated]
     file_list = out / "files.f"
     file_list.write_text("".join(f"{path}\n" for path in files))
 

@@ -1,0 +1,125 @@
+# The late change is made as an ECO on the routed database. The frozen sources stay as they are: a
+# copy of them takes the patch, is synthesized, and the routed database takes on that netlist.
+ECO_PATCH := eco/grad_threshold.patch
+ECO_DIR := build/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_SYN_DIR := $(ECO_DIR)/syn
+ECO_NETLIST := $(ECO_SYN_DIR)/$(TOP).v
+ECO_PNR := $(PNR_DIR)/eco
+ECO_HOOKS := tools/eco_hooks.tcl
+ECO_SOURCES := $(sort $(wildcard rtl/*.sv model/*.py tb/*.sv tb/models/*.sv)) model/README.rst tb/README.rst \
+	tests/cases/README.rst tests/gatesim/reset_x_tb.sv design.json
+ECO_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
+
+.PHONY: eco eco-gds eco-checks eco-equiv eco-report eco-report-bad eco-handoff eco-signoff
+
+eco: $(ECO_PNR)/final.odb
+eco-gds: $(ECO_PNR)/final.gds
+
+# patched copy of the sources, with its cases generated anew and the design file pointing at it
+$(ECO_SRC)/patched: $(call stamped,$(ECO_PATCH) $(ECO_SOURCES) flow/eco.mk scripts/eco_design.py)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl model tb tests design.json $(ECO_SRC)/
+	patch -p1 -s -d $(ECO_SRC) < $(ECO_PATCH)
+	cd $(ECO_SRC) && $(PYTHON) model/make_cases.py > make_cases.log 2>&1 || { cat make_cases.log; exit 1; }
+	$(PYTHON) scripts/eco_design.py --source $(ECO_SRC) --out $(ECO_DIR)/design.json
+	touch $@
+
+$(ECO_DIR)/design.json: $(ECO_SRC)/patched
+	test -s $@
+
+# synthesis of the copy, by the synthesis rule itself, which owns the netlist in that call
+ifneq ($(SYN_DIR),$(ECO_SYN_DIR))
+$(ECO_NETLIST): $(ECO_SRC)/patched $(call stamped,$(FUNC_SDC) tools/synth.tcl tools/tools.mk)
+	$(MAKE) --no-print-directory synth SYN_DIR=$(ECO_SYN_DIR) RTL_FILES="$(ECO_RTL)"
+endif
+
+# the stages run with the layout's own settings, in a folder of their own
+$(ECO_PNR)/%: export RESULTS_DIR := $(ECO_PNR)
+$(ECO_PNR)/%: export REPORTS_DIR := $(ECO_PNR)/reports
+$(ECO_PNR)/%: export ECO_BASE := $(ECO_PNR)/eco_base.odb
+$(ECO_PNR)/%: export ECO_BASE_CHAINS := $(PNR_REPORTS)/scan_chains.txt
+$(ECO_PNR)/%: export ECO_CHAINS := $(ECO_PNR)/chains.tsv
+$(ECO_PNR)/%: export ECO_SYNTH := $(ECO_NETLIST)
+$(ECO_PNR)/%: export ECO_SCAN_NETLIST := $(ECO_PNR)/scan.v
+$(ECO_PNR)/%: export ECO_NEW_FLOPS := $(ECO_PNR)/new_flops.txt
+$(ECO_PNR)/%: export ECO_HOOKS := $(ECO_HOOKS)
+
+$(ECO_PNR)/eco_base.odb: $(PNR_DIR)/final.odb
+	mkdir -p $(ECO_PNR)/logs $(ECO_PNR)/reports
+	cp $< $@
+
+$(ECO_PNR)/chains.tsv: $(call stamped,flow/eco_chains.tcl) $(PNR_COMMON) $(ECO_PNR)/eco_base.odb
+	$(ROUTER_RUN) $(call source,$<) > $(ECO_PNR)/logs/chains.log 2>&1 || { tail -20 $(ECO_PNR)/logs/chains.log; exit 1; }
+	test -s $@
+
+$(ECO_PNR)/scan.v: $(call stamped,flow/eco_netlist.tcl) $(PNR_COMMON) $(ECO_NETLIST) $(ECO_PNR)/chains.tsv
+	$(ROUTER_RUN) $(call source,$<) > $(ECO_PNR)/logs/netlist.log 2>&1 || { tail -20 $(ECO_PNR)/logs/netlist.log; exit 1; }
+	test -s $@
+
+$(ECO_PNR)/eco_global_route.odb: $(call stamped,flow/eco.tcl $(ECO_HOOKS)) $(ROUTE_COMMON) $(ECO_PNR)/scan.v $(ECO_PNR)/eco_base.odb
+$(ECO_PNR)/13_detail_route.odb: $(call stamped,flow/eco_route.tcl) $(ROUTE_COMMON) $(ECO_PNR)/eco_global_route.odb
+$(ECO_PNR)/14_fill.odb: $(call stamped,flow/fill.tcl) $(ROUTE_COMMON) $(ECO_PNR)/13_detail_route.odb
+$(ECO_PNR)/final.odb: $(call stamped,flow/finish.tcl) $(ROUTE_COMMON) $(ECO_PNR)/14_fill.odb
+
+$(ECO_PNR)/%.odb:
+	$(ROUTER_RUN) $(call source,$<) > $(ECO_PNR)/logs/$*.log 2>&1 || { tail -20 $(ECO_PNR)/logs/$*.log; exit 1; }
+	test -s $@
+
+$(ECO_PNR)/final.def $(ECO_PNR)/final.v: $(ECO_PNR)/final.odb
+	test -s $@
+
+$(ECO_PNR)/final.gds: $(call stamped,scripts/gds_merge.py flow/route.mk) $(ECO_PNR)/final.def
+	$(KLAYOUT_PYTHON) scripts/gds_merge.py --def $(ECO_PNR)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		$(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_LIBRARIES)) $(GDS_MEMORIES) \
+		--out $@ > $(ECO_PNR)/logs/gds_merge.log 2>&1 || { cat $(ECO_PNR)/logs/gds_merge.log; exit 1; }
+	cat $(ECO_PNR)/logs/gds_merge.log
+
+# what the change added, removed, resized and moved, with the outline, pins and memories held
+ECO_REPORT = $(PYTHON) scripts/eco_report.py --base $(PNR_DIR)/final.def
+
+eco-report: $(ECO_PNR)/final.def
+	$(ECO_REPORT) --eco $< | tee $(ECO_PNR)/reports/eco_changes.txt
+
+# a copy with one memory moved by a site, which the report must refuse
+$(ECO_PNR)/bad/final.def: $(ECO_PNR)/final.def
+	mkdir -p $(dir $@)
+	$(PYTHON) scripts/eco_report.py --base $(PNR_DIR)/final.def --eco $< --plant $@
+
+eco-report-bad: $(ECO_PNR)/bad/final.def
+	status=0; $(ECO_REPORT) --eco $< > $(ECO_PNR)/reports/eco_changes_bad.txt || status=$$?; \
+	cat $(ECO_PNR)/reports/eco_changes_bad.txt; \
+	test $$status -eq 1 && grep -q '^FAIL memories' $(ECO_PNR)/reports/eco_changes_bad.txt
+
+# the own checks of the routed block, on the changed layout
+ECO_GATESIM := $(ECO_DIR)/gatesim
+
+eco-checks: $(ECO_PNR)/final.def $(ECO_PNR)/final.v $(ECO_PNR)/final.gds eco-report eco-report-bad
+	$(PYTHON) scripts/check_cells.py --def $(ECO_PNR)/final.def | tee $(ECO_PNR)/reports/check_cells.txt
+	$(BUMP_SOURCES:$(PNR_DIR)/final.def=$(ECO_PNR)/final.def) --out $(ECO_PNR)/reports/bumps.toml
+	cmp -s $(ECO_PNR)/reports/bumps.toml signoff/bumps.toml \
+		|| { echo "the changed layout's straps give other supply sources than signoff/bumps.toml"; exit 1; }
+	$(MAKE) --no-print-directory scan-sim xsim PNR_DIR=$(ECO_PNR) GATESIM_DIR=$(ECO_GATESIM) \
+		XSIM_TESTBENCH=$(ECO_SRC)/tests/gatesim/reset_x_tb.sv
+
+# the changed layout's netlist against the patched RTL, as equiv-routed does for the frozen one
+eco-equiv: EQR_DIR = $(ECO_PNR)/eqcheck
+eco-equiv: EQR_NETLIST = $(ECO_PNR)/final.v
+eco-equiv: $(ECO_PNR)/final.v $(ECO_NETLIST)
+	rm -rf $(EQR_DIR)
+	mkdir -p $(EQR_IN)/lib
+	@$(subst $(RTL_FILES),$(ECO_RTL),$(EQR_REFERENCE)) 2> $(EQR_DIR)/reference.log \
+		|| { cat $(EQR_DIR)/reference.log; exit 1; }
+	$(EQR_COPY)
+	@$(EQR_LIB_COPY)
+	cp -r $(ECO_SYN_DIR)/stages $(EQR_IN)/stages
+	cp $(EQR_JOB) $(EQR_IN)/job.yaml
+	$(EQR_RUN)
+
+# hand-off views of the changed layout, beside those of the frozen one
+eco-handoff: $(ECO_PNR)/final.odb $(ECO_PNR)/final.gds
+	$(MAKE) --no-print-directory handoff check-handoff HANDOFF_FROM=$(ECO_PNR) HANDOFF_DIR=build/handoff/eco
+
+eco-signoff: eco-checks eco-equiv eco-handoff $(ECO_DIR)/design.json
+	signoff run signoff/$(TOP)_eco.toml -j 8
