@@ -252,6 +252,59 @@ for {set sweep 0} {$sweep < 4} {incr sweep} {
 }
 puts "eco placement: [llength $movable] of [llength $touched] touched cells moved to their nets"
 
+# The netlist update hangs a flop on any leaf of its clock branch, up to 150 um away. Each touched
+# flop moves to the nearest leaf net that the same clock gate or port feeds.
+proc clock_branch {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set inst [[driver $net] getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set net [[lindex [input_terms $inst] 0] getNet]
+  }
+  error "clock net [$net getName] is too deep"
+}
+
+set leaves {}
+foreach net [[block] getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set source [driver $net]
+  if {$source eq "" || ![string match BUF* [[[$source getInst] getMaster] getName]]} continue
+  set flops 0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK" && [[[$iterm getInst] getMaster] isSequential]} {
+      incr flops
+    }
+  }
+  if {$flops} {
+    dict lappend leaves [clock_branch $net] [list $net [$source getInst]]
+  }
+}
+set moved_clocks 0
+foreach inst $touched {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set pin [$inst findITerm CLK]
+  set branch [clock_branch [$pin getNet]]
+  set best ""
+  foreach leaf [dict get $leaves $branch] {
+    lassign $leaf net buffer
+    set gap [distance $inst $buffer]
+    if {$best eq "" || $gap < $best} {
+      set best $gap
+      set nearest $net
+    }
+  }
+  if {$nearest ne [$pin getNet]} {
+    $pin disconnect
+    $pin connect $nearest
+    incr moved_clocks
+  }
+}
+puts "eco clocks: $moved_clocks touched flops moved to their nearest clock leaf"
+
 # Place and route the change, then repair it at both corners. Setup repair changes a few cells
 # at a time on failing paths, and hold repair pads only the ends that miss its margin, so the
 # cells of paths that the change does not touch stay as routed.
