@@ -253,7 +253,8 @@ for {set sweep 0} {$sweep < 4} {incr sweep} {
 puts "eco placement: [llength $movable] of [llength $touched] touched cells moved to their nets"
 
 # The netlist update hangs a flop on any leaf of its clock branch, up to 150 um away. Each touched
-# flop moves to the nearest leaf net that the same clock gate or port feeds.
+# flop takes the leaf net of its branch nearest to it, and moves among that leaf's flops, since a
+# branch's leaves can all lie far from where the flop's data pins pull it.
 proc clock_branch {net} {
   for {set depth 0} {$depth < 64} {incr depth} {
     foreach bterm [$net getBTerms] {
@@ -302,8 +303,20 @@ foreach inst $touched {
     $pin connect $nearest
     incr moved_clocks
   }
+  set xs {}
+  set ys {}
+  foreach iterm [$nearest getITerms] {
+    set other [$iterm getInst]
+    if {$other eq $inst || [[$iterm getMTerm] getName] ne "CLK"} continue
+    lassign [$other getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $xs]} {
+    $inst setLocation [median $xs] [median $ys]
+  }
 }
-puts "eco clocks: $moved_clocks touched flops moved to their nearest clock leaf"
+puts "eco clocks: $moved_clocks touched flops moved to their nearest clock leaf, every touched flop among its leaf's flops"
 
 # Place and route the change, then repair it at both corners. Setup repair changes a few cells
 # at a time on failing paths, and hold repair pads only the ends that miss its margin, so the
