@@ -6,7 +6,7 @@ eboli-seam integration notes
 supplies are the straps of its own M8 and M9 mesh, and it is timed at SS, TT and
 FF in functional mode. The views are written from the routed database by
 ``make handoff`` twice: at closure from ``build/pnr/`` (layout R7 of
-runs/routing.rst) and after the late change from ``build/pnr/eco/`` (E4 of
+runs/routing.rst) and after the late change from ``build/pnr/eco/`` (E5 of
 runs/eco.rst). Figures marked H1 come from ``make handoff check-handoff`` on the
 R7 database and from timing sessions on the views it wrote. The sign-off state of
 both layouts is given in the README.

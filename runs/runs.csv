@@ -40,3 +40,9 @@ R5,routing,build/syn 5a2f01d94c8a,84821,19504,,,68.1,106478,15.9,0.0,,,,fail,P27
 R6,routing,build/syn 5a2f01d94c8a,84821,19504,,,68.1,106478,15.9,0.0,,,,pass,R5 with the router's crosstalk buffering switched off explicitly; cells and slacks and wires the same as R5 through detailed routing
 P28,placement and trial tree,build/syn 5a2f01d94c8a,84821,19504,0.55,24,61.98,,21.7,0.0,1.13,362.0,29.8,pass,pixel-delay pair 0.5 um apart (MACRO_STACK_GAP); make route gds from an empty build/pnr
 R7,routing,build/syn 5a2f01d94c8a,84821,19504,,,,,15.1,0.0,,,,pass,P28 tree with the settings of R5; detailed routing 0 violations; wire 920273 um; extracted hold 19.5 ps at SS and 4.8 ps at FF; memory-input hold 10.7 ps; GDS with 697476 of 697476 instances
+E1,ECO netlist on routed database,build/eco/syn,84943,19563,,,,,,,,,,fail,plain synthesized netlist given to the router's netlist update: all 19504 scan flops turned back into plain flops and the chains dropped; not carried on
+E2,ECO through extraction,build/eco/syn,84943,19563,,,,,9.5,0.0,,,,fail,scan netlist with the routed chains; setup and hold repair over the whole block on global routes resized 6071 cells (3399 to another threshold); extracted hold 5.0 ps at FF; wire 940949 um
+E3,ECO through extraction,build/eco/syn,84943,19563,,,,,14.0,0.0,,,,fail,untouched cells held during repair: 712 resized and 546 buffers on the change's nets; extracted hold 5.6 ps at FF; wire 945726 um; sign-off electrical failed on 10 input ports with new loads beside the port buffer
+E4,ECO through sign-off,build/eco/syn,84943,19563,,,,107181,14.4,0.0,,,,fail,E3 with the port loads moved behind the buffers; 0 router violations; extracted hold 5.0 ps at FF; wire 945764 um; 1009 cells added 87 removed 84 resized 189 moved; whole sign-off failed clocks only: 97.3 ps clock slew at six pins of u_agg.p2 hung on a leaf 151 um away; skew 48.9 ps
+E5,ECO through sign-off,build/eco/syn,84943,19563,,,,107211,14.6,0.0,,,,fail,E4 with every touched flop on the nearest leaf of its clock branch (14 moved); 0 router violations; extracted hold 5.1 ps at FF; memory-input hold 10.4 ps; wire 945188 um; 1045 cells added 93 removed 84 resized 183 moved; outline pins and memories unchanged; whole sign-off failed clocks only: 91.2 ps clock slew at the same six pins, the cycle-A leaves lying 90 to 150 um from the registers; skew 46.6 ps
+E6,ECO through GDS,build/eco/syn,84943,19563,,,,107145,13.9,0.0,,,,open,E5 with every touched flop moved among its leaf's flops; P2 registers 3 to 25 um from their leaf buffers; 0 router violations; extracted hold 5.3 ps at FF; memory-input hold 10.4 ps; wire 947787 um; 980 cells added 94 removed 84 resized 203 moved; outline pins and memories unchanged; netlist equivalent to the patched RTL

@@ -125,39 +125,66 @@ committed one.
 DRC at the memories
 -------------------
 
-The 538 markers lie in the memories' own view. The fakeram LEF puts every
-signal pin at 0 to 24 nm from the macro edge and the power stripe of its row
-from 48 nm, and the pins are 24 nm square. The GDS carries these shapes on the
-M4 pin layer, and the deck counts pin shapes as metal, so each pin that shares
-a row with a stripe gives an M4.S.2 marker and each pin that no wire widens (the
-unused read-data bits) an M4.W.5 marker. The router's wires end on the pins and
-add no shape nearer to a stripe than the pin itself. The two rules stay in
-``signoff/pending`` as tool items.
+The 538 markers of the recorded run lay in the memories' own view. The fakeram
+LEF puts every signal pin at 0 to 24 nm from the macro edge and the power
+stripe of its row from 48 nm, and the pins are 24 nm square. The merge drew
+these shapes into the GDS on the M4 pin layer, and the deck counts pin shapes
+as metal, so each pin that shares a row with a stripe gave an M4.S.2 marker and
+each pin that no wire widens (the unused read-data bits) an M4.W.5 marker.
 
-``scripts/check_macro_m4.py`` (``make check-macro-m4``) stands in for the block's
-own metal. It takes every M4 shape of the block within 2 um of each memory,
-wires and the M4 of vias, joins them with the memory's shapes, applies the two
-rules and keeps the markers within 1 um of a memory. A marker counts against the
-block when one of its edges lies off the memory's own shapes.
+The kit has no layout for the memories. ``scripts/gds_merge.py`` now leaves
+them as empty cells (``--empty '^fakeram'``), and sign-off then takes them as
+black boxes with their LEF pins. A run of ``--only drc,lvs`` on the frozen
+layout streamed that way passed both checks:
 
-.. list-table::
-   :header-rows: 1
+.. code-block:: text
 
-   * - Rule
-     - Markers on the block's metal
-     - Markers on the memory view alone
-   * - M4.S.2 (40 nm)
-     - 0
-     - 1,247
-   * - M4.W.5 (44 nm)
-     - 0
-     - 116
+   PASS  lvs          7 of 7 items passed, 478 s
+           note: black boxes with no layout, taken as their LEF pins: fakeram7_256x32, fakeram_256x64
+   PASS  drc          3 of 3 items passed, 1816 s
+           note: the deck ran on 131 of the die's 651 windows; --seed draws others
+           note: 104918 markers lie in 15 rules that stock blocks break too, and are not judged
 
-``make check-macro-m4-bad`` plants a 24 nm wire 30 nm beside one memory's
-stripe, and the check then fails with one M4.S.2 marker on the block. The
-stand-in reads only these two rules near the memories; elsewhere the block's
-M4 rests on the router's check and on the deck's windows, which found no other
-M4 marker.
+The two pending rows and ``scripts/check_macro_m4.py``, which stood in for
+them on the block's metal, were retired with this change. The database and
+the DEF are unchanged, so every other figure of the recorded run stands.
+
+Sign-off, third whole run: void
+-------------------------------
+
+The third run of ``signoff/eboli_seam.toml`` on R7 with the GDS of empty
+memory cells ended with SIGNOFF PASS, but its inputs changed under it. A make
+call for the ECO's equivalence check had passed ``SYN_DIR`` of the patched copy
+to a sub-make, which rebuilt the placement stages of ``build/pnr`` from the ECO
+netlist, and a later sub-make of ``eco-handoff`` then rebuilt the routed
+database from them while the run was going. The report names ``final.def``
+40b0d499542c, not a66915dbae41, so the run does not count. The equivalence
+rule now calls the checker itself with the patched RTL, and no sub-make
+receives another synthesis folder. ``build/pnr`` was emptied and ``make route
+gds`` gave ``final.def`` a66915dbae41 again.
+
+Sign-off, fourth whole run: PASS
+--------------------------------
+
+``signoff run signoff/eboli_seam.toml --record -j 8`` ran on the restored R7
+(``final.def`` a66915dbae41, ``final.gds`` ab26c7841930, netlist 5a2f01d94c8a,
+the configuration and empty pending list of commit 7c4d279). Its report names
+these inputs, and nothing in ``build/pnr`` was written while it ran. It took 52
+minutes, with the ECO's own checks and a CI run beside it for part of the time.
+
+.. code-block:: text
+
+   PASS  lock, size, structure, design, bench, placement, coverage, crossings
+   PASS  equiv, lvs, grid, electrical, parasitics, slack, corners, macros
+   PASS  power, rtl, gatesim, exceptions, constrained, clocks, sdc, ir
+   PASS  mutants, routing, drc, goals
+   SIGNOFF PASS eboli_seam: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every figure equals that of the recorded run above (setup +18.5 ps at SS, hold
++5.3 ps at FF, 139.6 mW, 1.28% drop on VSS), and the run rewrote
+``runs/signoff.csv`` unchanged. The deck found no marker beyond the stock
+rules (``drc_violations`` 0, 104,918 stock markers in the 131 windows run), and
+the mutants drew the same five survivors (tb/README.rst).
 
 Own checks on the final layout
 ------------------------------

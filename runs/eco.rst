@@ -1,0 +1,242 @@
+Late change: the gradient threshold as an ECO
+=============================================
+
+The late change halves P2 at every pixel whose left-view gradient exceeds the
+new register ``GRAD_THRESHOLD`` (doc/spec.rst, Gradient threshold). It is made
+on the routed database of R7, whose RTL and scripts stay frozen.
+``eco/grad_threshold.patch`` holds every change of the RTL, the reference
+model, the testbench, the case generator and the reset run's testbench. Make
+applies it to a copy in ``build/eco/src``, generates the cases there and
+synthesizes the copy with the frozen synthesis script.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Cells
+     - Registers
+     - Estimated setup slack
+   * - frozen (``build/syn``)
+     - 84,821
+     - 19,504
+     - 19 ps
+   * - with the change (``build/eco/syn``)
+     - 84,943
+     - 19,563
+     - 15 ps
+
+The 59 new registers are the threshold in the shadow, commit payload, pending
+and active settings (8 each), the band's P2 and threshold in ``agg_array``
+(8 each), the three gradient flags and the census gradient (8), which synthesis
+removed from the frozen netlist because nothing read it. The band's P2
+register ``u_agg.p2`` now holds the P2 of the pixel, on the cycle-A slot clock,
+and the tiles read it as before, so their logic is unchanged.
+
+Function
+--------
+
+The patched model, run with every threshold at 255, gave byte-identical output
+for all eleven earlier cases. The changed cases (``commits``, ``heights``,
+``left_negative``, ``core_reset_even``, ``reg_reset``) program thresholds of 0,
+4, 8, 9, 12, 14, 23, 30 and 255, also a write with upper bits set and changes
+between back-to-back bands. The generator refuses a case unless its output
+changes when halving is removed or forced in each of the four paths and when
+the comparison is taken as greater-or-equal. ``check_range.py`` of the copy
+runs every P2 also mixed with its half, pixel by pixel and in runs of columns,
+and keeps the left path within [-24, 255]. With the patched copy, the bench
+passed its twelve runs in Verilator and in Poppy, and the frozen RTL fails the
+new ``commits`` (607 mismatches), ``reg_reset`` and ``errors`` runs.
+
+The sign-off draw of mutants put one mutant into the new logic
+(``agg_array.sv:366``), which ``left_negative`` caught. A separate run of 44
+mutants on the changed RTL lines, in Poppy with the twelve runs, caught 33. The
+11 survivors are reset values of registers that are loaded before any pixel
+reads them (9), the band-start capture condition with ``||`` for ``&&`` (the
+active settings never change while a band is in the pipeline), and the value of
+``least_p2_q`` at a path restart, which the frozen design has in the same form.
+These rest on reasoning, not on a proof, and the script of that run is not part
+of the repository.
+
+The ECO stage
+-------------
+
+The stage runs in four router sessions (``flow/eco.mk``).
+
+#. ``flow/eco_chains.tcl`` traces the 16 scan chains of the routed database
+   from each ``scan_out`` back to its ``scan_in``.
+#. ``flow/eco_netlist.tcl`` gives the new netlist the scan of the routed
+   database: each flop becomes the scan flop of its routed master in its routed
+   chain, and the 59 new flops become scan flops that are stitched later.
+#. ``flow/eco.tcl`` has the routed database take on that netlist, moves the
+   loads that the change put on input ports behind the port buffers, stitches
+   each new flop behind the nearest flop of a chain of its clock (at most an
+   even share a chain), moves every touched cell to the median of the pins it
+   connects to and every touched flop to the nearest leaf of its clock branch,
+   and places, repairs and globally routes the change. The repairs may change
+   only the touched cells and the nets between them.
+#. ``flow/eco_route.tcl`` routes in detail. Fill and the final stage are the
+   frozen layout's own scripts, run in ``build/pnr/eco``.
+
+Runs
+----
+
+E1 gave the router the plain synthesized netlist. It paired the registers by
+name but turned all 19,504 scan flops back into plain flops and dropped the
+chains, so the stage now reads the scan netlist of step 2.
+
+E2 took the scan netlist and repaired setup and hold over the whole block on
+global routes. Untouched paths read worse there than on their routed wires, so
+setup repair resized 6,071 cells (3,399 of them to another threshold) and
+removed and inserted buffers all over the block. E3 holds every untouched cell
+during repair: 712 cells were resized and 546 buffers added, all on the
+change's nets. After routing and extraction in the flow's own session, E3 gave
+setup +14.0 ps at SS and hold +5.6 ps at FF. Sign-off's electrical check failed
+on 10 input ports (``reg_addr[4]``, ``reg_addr[10]``, ``reg_wdata[0]`` and
+others) whose nets reached new gates of the register decode beside the port
+buffer. E4 moves those loads behind the buffers. Its whole sign-off run failed one
+check, clocks, on the clock slew at six pins of ``u_agg.p2``::
+
+   FAIL  clocks       17 of 19 items passed, 2870 s
+           fail slew/func/TT: 97.268 ps (at most 60), u_agg.p2[2]$_SDFF_PP0_/CLK; 6 of 19563 pins over
+
+These registers moved from the cycle-B to the cycle-A slot clock, and the
+netlist update hung them on a leaf of the cycle-A branch whose buffer stood
+151 um away. The skew rose to 48.9 ps. E5 moves every touched flop to the
+nearest leaf net fed by the same clock gate or port (14 flops moved). Its whole
+run failed clocks again, on the same six pins at 91.2 ps, with every other
+check passed: the cycle-A branch of ``agg_array`` has its leaves near that
+unit's own registers, 90 to 150 um from where the data pins of the P2
+registers had pulled them. E6 also moves each touched flop to the median of
+its leaf's flops, and the P2 registers then stand 3 to 25 um from their leaf
+buffers.
+
+The worst paths right after the netlist was taken on ran from the band's P2
+through the new halving multiplexer into the adders of the upper roots, at up
+to -1,369 ps. The multiplexer's output was a single INVx1 that drove every
+reader of the pixel's P2, and the adders were the frozen layout's ripple chain.
+Repair buffered and sized these nets.
+
+".. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R7 (frozen)
+     - E5
+     - E6
+   * - setup slack, SS, flow's extraction
+     - +15.1 ps
+     - +14.6 ps
+     - +13.9 ps
+   * - hold slack, FF, flow's extraction
+     - +4.8 ps
+     - +5.1 ps
+     - +5.3 ps
+   * - memory-input hold, worst
+     - 10.7 ps
+     - 10.4 ps
+     - 10.4 ps
+   * - router violations after detailed routing
+     - 0
+     - 0
+     - 0
+   * - signal wire
+     - 920,273 um
+     - 945,188 um
+     - 947,787 um
+   * - logic cells (no fillers, taps or memories)
+     - 106,259
+     - 107,211
+     - 107,145
+   * - SLVT share
+     - 7.3%
+     - 7.8%
+     - 7.7%
+   * - scan chains on ``clk`` / ``reg_clk``
+     - 1,291 to 1,292 / 136
+     - 1,293 to 1,295 / 152
+     - 1,293 to 1,295 / 152
+
+``scripts/eco_report.py`` compares the two DEFs (``make eco-report``).
+Fillers are left out, since fill is laid again after routing.
+
+.. code-block:: text
+
+   cells before the change 115532 (fillers 581944, after 578609)
+   added          980
+   removed         94
+   resized         84
+   changed          0
+   moved          203
+   unchanged   115235
+   memories   37 of 37 in place
+   pins       198 of 198 unchanged
+   PASS outline, pins and memories unchanged
+
+Of the 980 cells that E6 added, 305 are buffers, 193 inverters and 76 scan
+flops (59 new registers and 17 registers that the new netlist names anew,
+among them ``u_agg.p2``). ``make eco-report-bad`` moves one memory by one site
+in a copy of the DEF, and the report then fails on it. The wire grew by 27.5 mm
+(3.0%). Where that length lies has not been analysed.
+
+The own checks of the frozen layout passed on E5 and on E6 (``make eco-checks``): the
+scan shift through all 16 chains (19,563 flops), the four-state reset run with
+the patched testbench (``GRAD_THRESHOLD`` reads 255 after reset), the SLVT
+share and the supply sources, which equal those of the frozen straps. The
+routed netlists of E5 and E6 are proved equal to the patched RTL (``make
+eco-equiv``: EQUIVALENT, exit 0), and ``make eco-handoff`` wrote and checked
+the views of E5 (13 of 13). The views of E6 were not written.
+
+Sign-off
+--------
+
+``signoff/eboli_seam_eco.toml`` holds the changed layout to the same limits,
+with the patched copy as its design and a ``[frozen]`` table that keeps the
+outline, the pins and their order of ``build/pnr/final.def``.
+
+The whole run on E5 (``--record -j 8``, 48 minutes, commit f4fbd3a) passed 28
+checks and failed one:
+
+.. code-block:: text
+
+   PASS  lock, size, structure, bench, design, equiv, placement, crossings, coverage
+   PASS  frozen, grid, lvs, electrical, parasitics, slack, corners, macros, power
+   PASS  gatesim, rtl, mutants, ir, exceptions, constrained, sdc, routing, drc, goals
+   FAIL  clocks       17 of 19 items passed, 2635 s
+           fail slew/func/TT: 91.173 ps (at most 60), u_agg.p2[2]$_SDFF_PP0_/CLK; 6 of 19563 pins over
+   SIGNOFF FAIL eboli_seam_eco (not signed off): 28 passed; failed: clocks
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (E5, whole run)
+     - Value
+   * - setup slack, func SS / shift SS
+     - +17.9 / +613.2 ps
+   * - hold slack, func FF
+     - +5.3 ps
+   * - clock latency, skew and port skew (SS)
+     - 325.3 ps, 46.6 ps and 21.8 ps
+   * - frozen: cells added, removed, resized, moved; nets rerouted
+     - 1,045, 93, 84, 183; 2,257
+   * - power (workload, TT)
+     - 139.8 mW: clock 8.7, memories 89.6
+   * - static IR drop, worst rail
+     - 1.28% (8.98 mV)
+   * - line and branch coverage, mutants (all, control)
+     - 99.8%, 99.5%; 93.3%, 85.0%
+   * - placed cells, utilization, wire
+     - 107,211, 67.9%, 944,247 um
+
+E6 changes only where the touched flops stand and which leaf clocks them. A run
+of ``--only frozen,placement,routing,slack,electrical,clocks,corners,parasitics``
+on E6 (commit 0e3293c) passed placement, frozen, parasitics, electrical, slack,
+corners and routing. Its clocks check was still running when this record was
+written, so the clock slew of E6 is not known from sign-off, and the whole run
+on E6 has not been made. The ECO layout is therefore not signed off.
+
+
+The ECO scripts repeat a few procs of the frozen scan scripts (``driver``,
+``clock_root``, ``connect_port``, ``find_master``), since those scripts stay as
+they are with the frozen design.
+
+Not run: an analysis of the added wire length.
