@@ -229,14 +229,35 @@ checks and failed one:
 
 E6 changes only where the touched flops stand and which leaf clocks them. A run
 of ``--only frozen,placement,routing,slack,electrical,clocks,corners,parasitics``
-on E6 (commit 0e3293c) passed placement, frozen, parasitics, electrical, slack,
-corners and routing. Its clocks check was still running when this record was
-written, so the clock slew of E6 is not known from sign-off, and the whole run
-on E6 has not been made. The ECO layout is therefore not signed off.
+on E6 (commit 0e3293c, 30 minutes) passed all eight checks:
 
+.. code-block:: text
 
-The ECO scripts repeat a few procs of the frozen scan scripts (``driver``,
-``clock_root``, ``connect_port``, ``find_master``), since those scripts stay as
-they are with the frozen design.
+   PASS  placement, frozen, parasitics, electrical, slack, corners, routing
+   PASS  clocks       19 of 19 items passed, 1773 s
+   SIGNOFF PARTIAL eboli_seam_eco (not signed off): 8 passed
 
-Not run: an analysis of the added wire length.
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - E5 (whole run)
+     - E6 (partial run)
+   * - setup slack, SS / hold slack, FF
+     - +17.9 / +5.3 ps
+     - +17.0 / +5.3 ps
+   * - clock latency, skew, port skew
+     - 325.3, 46.6, 21.8 ps
+     - 325.4, 23.3, 12.0 ps
+   * - worst clock slew (limit 60 ps)
+     - 91.2 ps
+     - 34.4 ps
+   * - frozen: added, removed, resized, moved; nets rerouted
+     - 1,045, 93, 84, 183; 2,257
+     - 980, 94, 84, 203; 2,096
+
+The whole run on E6 has not been made, so the ECO layout has no SIGNOFF PASS
+yet. The other checks of E5's whole run (function, equivalence, power, drop,
+DRC, LVS, mutants) were not repeated on E6, whose netlist differs from E5's only
+in repair buffers and in the clock pins of 14 flops; its equivalence with the
+patched RTL and its own checks were run (above).
