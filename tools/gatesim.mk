@@ -14,6 +14,10 @@ XSIM = $(PYTHON) scripts/reset_x_sim.py --top $(TOP) --netlist $(GATESIM_NETLIST
 XSIM_RUN = -- $(SIMULATOR) sim -nospecify --timescale 1ns/1ps --top reset_x_tb
 XSIM_DAMAGED_REGISTER := u_frame.u_buffer.head_valid
 
+# one bench run of a mutant of the patched copy, each mutant building in a folder of its own
+ECO_MUTANTS_RUN = -- $(SIMULATOR) sim --timescale 1ns/1ps --top eboli_seam_tb --threads 1 --build-threads 1 \
+	--cache '{work}/cache' -f '{files}' '{plusargs}'
+
 .PHONY: scan-sim scan-sim-bad scan-sim-verilator xsim xsim-bad
 
 # The netlist is no prerequisite, so that a stale layout is reported and never rebuilt here.
