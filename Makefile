@@ -38,6 +38,7 @@ include tools/tools.mk
 -include flow/flow.mk
 -include flow/route.mk
 -include flow/eco.mk
+include flow/eco_mutants.mk
 -include flow/handoff.mk
 include tools/gatesim.mk
 
@@ -118,6 +119,7 @@ ci-function: $(ECO_DIR)/design.json
 	signoff run signoff/$(TOP).toml --only $(CI_FUNCTION) --out $(CI_DIR)/function -j 4
 	$(PYTHON) $(ECO_SRC)/model/check_range.py > $(CI_DIR)/eco_range.log 2>&1 || { cat $(CI_DIR)/eco_range.log; exit 1; }
 	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench --out $(CI_DIR)/eco-function -j 4
+	$(MAKE) --no-print-directory eco-mutants eco-mutants-bad
 
 ci-layout: count equiv check-floorplan check-floorplan-bad
 	$(MAKE) early
@@ -135,4 +137,5 @@ ci-routed: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds check-bump-sources check-ce
 signoff: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds $(PNR_LOGS)/clock_report.log check-floorplan \
 		check-bump-sources check-cells scan-sim xsim handoff check-handoff
 	signoff run signoff/$(TOP).toml -j 8
+	$(MAKE) --no-print-directory eco-mutants eco-mutants-bad
 	$(MAKE) --no-print-directory eco-signoff
