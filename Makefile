@@ -38,7 +38,7 @@ include tools/tools.mk
 -include flow/flow.mk
 -include flow/route.mk
 -include flow/eco.mk
-include flow/eco_mutants.mk
+include flow/eco_review.mk
 -include flow/handoff.mk
 include tools/gatesim.mk
 
