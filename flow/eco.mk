@@ -104,7 +104,7 @@ eco-checks: $(ECO_PNR)/final.def $(ECO_PNR)/final.v $(ECO_PNR)/final.gds eco-rep
 		XSIM_TESTBENCH=$(ECO_SRC)/tests/gatesim/reset_x_tb.sv
 
 # the changed layout's netlist against the patched RTL, as equiv-routed does for the frozen one
-eco-equiv: EQR_DIR = $(ECO_PNR)/eqcheck
+eco-equiv: EQR_DIR = $(ECO_PNR)/$(notdir $(EQ_DIR))
 eco-equiv: EQR_NETLIST = $(ECO_PNR)/final.v
 eco-equiv: $(ECO_PNR)/final.v $(ECO_NETLIST)
 	rm -rf $(EQR_DIR)
