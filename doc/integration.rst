@@ -6,7 +6,7 @@ eboli-seam integration notes
 supplies are the straps of its own M8 and M9 mesh, and it is timed at SS, TT and
 FF in functional mode. The views are written from the routed database by
 ``make handoff`` twice: at closure from ``build/pnr/`` (layout R7 of
-runs/routing.rst) and after the late change from ``build/pnr/eco/`` (E5 of
+runs/routing.rst) and after the late change from ``build/pnr/eco/`` (E6 of
 runs/eco.rst). Figures marked H1 come from ``make handoff check-handoff`` on the
 R7 database and from timing sessions on the views it wrote. The sign-off state of
 both layouts is given in the README.
@@ -333,4 +333,6 @@ What the views leave out
   reference pin of the port budgets (``at_mean_arrival``). A tool without that
   file needs those lines replaced by a fixed reference pin or latency.
 * The ECO views (``build/handoff/eco/``) are built by ``make eco-handoff`` with the
-  same rules and checks, and their figures are not given here.
+  same rules and checks. On E6 they passed ``check-handoff`` (13 of 13), with the
+  latest clock-to-output of ``clk`` at the least slew and load 595.3, 440.4 and
+  351.1 ps at SS, TT and FF. Their other figures are not given here.

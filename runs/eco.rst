@@ -44,18 +44,23 @@ changes when halving is removed or forced in each of the four paths and when
 the comparison is taken as greater-or-equal. ``check_range.py`` of the copy
 runs every P2 also mixed with its half, pixel by pixel and in runs of columns,
 and keeps the left path within [-24, 255]. With the patched copy, the bench
-passed its twelve runs in Verilator and in Poppy, and the frozen RTL fails the
+passed its twelve runs in Verilator and in the simulator, and the frozen RTL fails the
 new ``commits`` (607 mismatches), ``reg_reset`` and ``errors`` runs.
 
 The sign-off draw of mutants put one mutant into the new logic
-(``agg_array.sv:366``), which ``left_negative`` caught. A separate run of 44
-mutants on the changed RTL lines, in Poppy with the twelve runs, caught 33. The
-11 survivors are reset values of registers that are loaded before any pixel
-reads them (9), the band-start capture condition with ``||`` for ``&&`` (the
-active settings never change while a band is in the pipeline), and the value of
-``least_p2_q`` at a path restart, which the frozen design has in the same form.
-These rest on reasoning, not on a proof, and the script of that run is not part
-of the repository.
+(``agg_array.sv:366``), which ``left_negative`` caught. ``make eco-mutants``
+(``scripts/eco_mutants.py``) draws its own mutants on every RTL line that the
+patch adds or alters and runs each against the twelve runs of the patched bench
+in the simulator, four mutants at a time (2 minutes). Of its 44 mutants, 33
+were caught: 17 by ``workload``, 11 by ``core_reset_even``, 3 by ``commits`` and
+one each by ``reg_reset`` and ``errors``, the runs being tried in the bench's
+order. The 11 survivors are reset values of registers that are loaded before a
+band's first pixel reads them (9), the band-start capture condition with ``||``
+for ``&&`` (the active settings never change while a band is in the pipeline),
+and the ninth bit of ``least_p2_q`` at a path restart, where the previous costs
+are zero. ``eco/survivors.txt`` gives each one's reason, and the run fails on a
+survivor that it does not list (``make eco-mutants-bad``). These reasons rest
+on reasoning, not on a proof.
 
 The ECO stage
 -------------
@@ -184,7 +189,7 @@ the patched testbench (``GRAD_THRESHOLD`` reads 255 after reset), the SLVT
 share and the supply sources, which equal those of the frozen straps. The
 routed netlists of E5 and E6 are proved equal to the patched RTL (``make
 eco-equiv``: EQUIVALENT, exit 0), and ``make eco-handoff`` wrote and checked
-the views of E5 (13 of 13). The views of E6 were not written.
+the views of E5 and of E6 (13 of 13 each).
 
 Sign-off
 --------
@@ -227,26 +232,33 @@ checks and failed one:
    * - placed cells, utilization, wire
      - 107,211, 67.9%, 944,247 um
 
-E6 changes only where the touched flops stand and which leaf clocks them. A run
-of ``--only frozen,placement,routing,slack,electrical,clocks,corners,parasitics``
-on E6 (commit 0e3293c, 30 minutes) passed all eight checks:
+E6 changes only where the touched flops stand and which leaf clocks them. The
+whole run on E6 (``--record -j 8``, 59 minutes, layout of commit 0e3293c,
+configuration of commit 7c4d279) passed every check:
 
 .. code-block:: text
 
-   PASS  placement, frozen, parasitics, electrical, slack, corners, routing
-   PASS  clocks       19 of 19 items passed, 1773 s
-   SIGNOFF PARTIAL eboli_seam_eco (not signed off): 8 passed
+   PASS  lock, size, bench, structure, design, equiv, coverage, frozen, lvs
+   PASS  electrical, parasitics, slack, corners, placement, crossings, grid, power
+   PASS  rtl, macros, gatesim, exceptions, constrained, sdc, ir, mutants, drc, routing
+   PASS  clocks       19 of 19 items passed, 2547 s
+           pass slew/func/TT: 34.448 ps (at most 60), u_warp.window_right[729]$_SDFF_PP0_/CLK; 0 of 19563 pins over
+   PASS  goals        1 of 1 items passed
+   SIGNOFF PASS eboli_seam_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - E5 (whole run)
-     - E6 (partial run)
-   * - setup slack, SS / hold slack, FF
-     - +17.9 / +5.3 ps
-     - +17.0 / +5.3 ps
-   * - clock latency, skew, port skew
+     - E6 (whole run)
+   * - setup slack, func SS / shift SS
+     - +17.9 / +613.2 ps
+     - +17.0 / +607.6 ps
+   * - hold slack, func FF
+     - +5.3 ps
+     - +5.3 ps
+   * - clock latency, skew, port skew (SS)
      - 325.3, 46.6, 21.8 ps
      - 325.4, 23.3, 12.0 ps
    * - worst clock slew (limit 60 ps)
@@ -255,9 +267,64 @@ on E6 (commit 0e3293c, 30 minutes) passed all eight checks:
    * - frozen: added, removed, resized, moved; nets rerouted
      - 1,045, 93, 84, 183; 2,257
      - 980, 94, 84, 203; 2,096
+   * - power (workload, TT)
+     - 139.8 mW: clock 8.7, memories 89.6
+     - 139.8 mW: clock 8.6, memories 89.6
+   * - static IR drop, VDD / VSS
+     - 1.28% at most
+     - 1.24% / 1.28% (8.98 mV)
+   * - line and branch coverage, mutants (all, control)
+     - 99.8%, 99.5%; 93.3%, 85.0%
+     - 99.8%, 99.5%; 93.3%, 85.0%
+   * - DRC markers beyond the stock rules
+     - 0
+     - 0 (105,662 in stock rules)
+   * - placed cells, utilization, wire
+     - 107,211, 67.9%, 944,247 um
+     - 107,145, 67.9%, 946,843 um
 
-The whole run on E6 has not been made, so the ECO layout has no SIGNOFF PASS
-yet. The other checks of E5's whole run (function, equivalence, power, drop,
-DRC, LVS, mutants) were not repeated on E6, whose netlist differs from E5's only
-in repair buffers and in the clock pins of 14 flops; its equivalence with the
-patched RTL and its own checks were run (above).
+The ECO layout E6 is signed off. Its figures are in ``runs/signoff.csv`` under
+``eboli_seam_eco``. The hold slack at FF is +5.3 ps in both layouts, and the
+worst paths at FF are scan-input paths inside the aggregation tiles, which the
+change did not touch.
+
+Where the wire went
+-------------------
+
+``make eco-wire`` (``scripts/eco_wire.py``) compares the routed wire of both
+DEFs net by net. It measures the centre line of the signal wires, 919,353 um
+before and 946,843 um after the change (+27,490 um, +2.99%), as sign-off's
+``wire_length_um`` does. Counting each patch's long side less its short side
+as well gives the router's own figures (920,273 and 947,787 um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Nets
+     - Count
+     - Change
+   * - new, repair buffers (``net<n>``)
+     - 576
+     - +19,152 um
+   * - new, taken on with the netlist (``eco_net<n>``)
+     - 311
+     - +6,599 um
+   * - in both layouts, pins changed
+     - 569
+     - +878 um
+   * - in both layouts, same pins, rerouted
+     - 589
+     - +1,122 um
+   * - removed
+     - 49
+     - -263 um
+   * - clock nets (all classes)
+     - 975
+     - -90 um
+
+New nets carry 93.7% of the growth, and most of it lies on M6 (+9,244 um), M7
+(+5,484 um) and M4 (+4,587 um). Of the new nets, those with a rebuffering cell
+on them hold 9,561 um, those with a load or slew buffer 5,283 um, and the 85 new
+nets that reach a scan input 3,931 um. The rerouted nets number 2,096, as in the
+sign-off run, and 112,291 nets kept their wiring exactly. The clock wire did not
+grow (-90 um). Which paths the longest new nets serve was not traced.

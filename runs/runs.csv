@@ -45,4 +45,4 @@ E2,ECO through extraction,build/eco/syn,84943,19563,,,,,9.5,0.0,,,,fail,scan net
 E3,ECO through extraction,build/eco/syn,84943,19563,,,,,14.0,0.0,,,,fail,untouched cells held during repair: 712 resized and 546 buffers on the change's nets; extracted hold 5.6 ps at FF; wire 945726 um; sign-off electrical failed on 10 input ports with new loads beside the port buffer
 E4,ECO through sign-off,build/eco/syn,84943,19563,,,,107181,14.4,0.0,,,,fail,E3 with the port loads moved behind the buffers; 0 router violations; extracted hold 5.0 ps at FF; wire 945764 um; 1009 cells added 87 removed 84 resized 189 moved; whole sign-off failed clocks only: 97.3 ps clock slew at six pins of u_agg.p2 hung on a leaf 151 um away; skew 48.9 ps
 E5,ECO through sign-off,build/eco/syn,84943,19563,,,,107211,14.6,0.0,,,,fail,E4 with every touched flop on the nearest leaf of its clock branch (14 moved); 0 router violations; extracted hold 5.1 ps at FF; memory-input hold 10.4 ps; wire 945188 um; 1045 cells added 93 removed 84 resized 183 moved; outline pins and memories unchanged; whole sign-off failed clocks only: 91.2 ps clock slew at the same six pins, the cycle-A leaves lying 90 to 150 um from the registers; skew 46.6 ps
-E6,ECO through GDS,build/eco/syn,84943,19563,,,,107145,13.9,0.0,,,,pass,E5 with every touched flop moved among its leaf's flops; P2 registers 3 to 25 um from their leaf buffers; 0 router violations; extracted hold 5.3 ps at FF; memory-input hold 10.4 ps; wire 947787 um; 980 cells added 94 removed 84 resized 203 moved; outline pins and memories unchanged; netlist equivalent to the patched RTL; partial sign-off (placement frozen parasitics electrical slack corners routing clocks) passed: setup 17.0 ps hold 5.3 ps skew 23.3 ps clock slew 34.4 ps; whole run not made
+E6,ECO through sign-off,build/eco/syn,84943,19563,,,,107145,13.9,0.0,,,,pass,E5 with every touched flop moved among its leaf's flops; P2 registers 3 to 25 um from their leaf buffers; 0 router violations; extracted hold 5.3 ps at FF; memory-input hold 10.4 ps; wire 947787 um; 980 cells added 94 removed 84 resized 203 moved; outline pins and memories unchanged; netlist equivalent to the patched RTL; whole sign-off passed (29 checks): setup 17.0 ps hold 5.3 ps skew 23.3 ps clock slew 34.4 ps; power 139.8 mW; IR drop 1.28%; signal wire +2.99% of which 93.7% on new nets
