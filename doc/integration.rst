@@ -332,6 +332,10 @@ What the views leave out
 * ``func.sdc`` and ``shift.sdc`` source ``/opt/signoff/sdc.tcl`` for the
   reference pin of the port budgets (``at_mean_arrival``). A tool without that
   file needs those lines replaced by a fixed reference pin or latency.
+* The model holds only the port arcs. The block's own worst hold slack is
+  +5.3 ps at FF in both layouts, on scan-input paths inside the aggregation
+  tiles. Flat timing of the block inside a top was not run, so how far that
+  margin moves with the top's own parasitics and clock is not known.
 * The ECO views (``build/handoff/eco/``) are built by ``make eco-handoff`` with the
   same rules and checks. On E6 they passed ``check-handoff`` (13 of 13), with the
   latest clock-to-output of ``clk`` at the least slew and load 595.3, 440.4 and
