@@ -234,7 +234,10 @@ checks and failed one:
 
 E6 changes only where the touched flops stand and which leaf clocks them. The
 whole run on E6 (``--record -j 8``, 59 minutes, layout of commit 0e3293c,
-configuration of commit 7c4d279) passed every check:
+configuration of commit 7c4d279) passed every check. Its report names
+``final.def`` 719ffedf162d, ``final.gds`` a7fb922b5485, the patched netlist
+d59385a82611 and the frozen ``final.def`` a66915dbae41, and nothing in
+``build/pnr`` was written while it ran.
 
 .. code-block:: text
 
