@@ -139,3 +139,4 @@ signoff: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds $(PNR_LOGS)/clock_report.log 
 	signoff run signoff/$(TOP).toml -j 8
 	$(MAKE) --no-print-directory eco-mutants eco-mutants-bad
 	$(MAKE) --no-print-directory eco-signoff
+	$(MAKE) --no-print-directory eco-paths

@@ -245,6 +245,7 @@ def main():
     parser.add_argument("--base", required=True, help="DEF of the routed database before the change")
     parser.add_argument("--eco", required=True, help="DEF after the change")
     parser.add_argument("--top", type=int, default=20, help="nets listed by growth")
+    parser.add_argument("--nets", help="file to take every signal net that grew: name, class, growth in um")
     args = parser.parse_args()
 
     try:
@@ -382,6 +383,17 @@ def main():
             new = after.length(name) / units
             print(f"  {name:44s} {classes[name]:13s} {kind:6s} {old:9.1f} {new:9.1f} {new - old:+9.1f}")
         print()
+
+    # signal nets that grew, largest first, for a timing trace of the paths through them
+    if args.nets:
+        with open(args.nets, "w") as out:
+            for name in growth:
+                change = after.length(name) - before.length(name)
+                if change <= 0:
+                    break
+                if name in clocks or name not in after.nets:
+                    continue
+                out.write(f"{name}\t{classes[name]}\t{change / units:.3f}\n")
     return 0
 
 
