@@ -330,4 +330,81 @@ New nets carry 93.7% of the growth, and most of it lies on M6 (+9,244 um), M7
 on them hold 9,561 um, those with a load or slew buffer 5,283 um, and the 85 new
 nets that reach a scan input 3,931 um. The rerouted nets number 2,096, as in the
 sign-off run, and 112,291 nets kept their wiring exactly. The clock wire did not
-grow (-90 um). Which paths the longest new nets serve was not traced.
+grow (-90 um). The next section traces the paths that these nets serve.
+
+Paths through the grown nets
+----------------------------
+
+``make eco-paths`` (``flow/eco_paths.tcl``) takes every signal net whose wire
+grew, 1,601 of them (889 new, 312 with changed pins, 400 rerouted with the same
+pins), and times them on E6 with the router's extraction and the functional
+constraints: setup at the slow corner and hold at the fast one, each corner in a
+session of its own. The slack of a net is that of its driver pin, so it is the
+worst of all paths through the net. A net that the list names and the database
+lacks stops the run (seen with a made-up name). The run took 33 seconds on
+commit 688c0f7, from the E6 database that the clean CI run of commit b9cc2c3
+rebuilt (``final.def`` 719ffedf162d).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slack of the 1,566 timed nets
+     - Setup, SS
+     - Hold, FF
+   * - below 0 ps
+     - 0
+     - 0
+   * - 0 to 20 ps
+     - 0
+     - 32
+   * - 20 to 50 ps
+     - 12
+     - 317
+   * - 50 to 100 ps
+     - 446
+     - 494
+   * - 100 ps or more
+     - 1,108
+     - 723
+   * - worst
+     - 21.3 ps, ``net30538``
+     - 11.0 ps, ``eco_net29676``
+
+The 35 nets without a constrained path are 29 nets of the scan enable tree
+(constant in functional mode; sign-off times them in shift mode, +607.6 ps),
+five tie cells that the change placed, and ``_070284_``, which feeds only the
+two inputs A2 and A3 of ``_154270_``. The change kept that AND-OR cell and tied
+its A1 low, so the term it carries is always 0 and the driving cell
+``_137983_`` is logic that no output observes. The netlist is still proved
+equal to the patched RTL; the cell costs area, not function.
+
+The longest new nets serve two groups of paths.
+
+* The three longest (225, 217 and 166 um) are driven from
+  ``u_frame.pending[42]``, ``[44]`` and ``[46]``, new flops of the pending
+  configuration. In ``net30003`` (DEF coordinates of E6) the flop stands at
+  x = 236.7 um beside its copy ``u_frame.cfg[44]``, but the new AND-OR cell that
+  forms the copy's next value was placed at x = 134.7 um, about 100 um west,
+  between the drivers of its load selects (x = 77 and 159 um); the net also
+  reaches the next scan input, in ``u_agg.g_tile[3]``, about 120 um north.
+  The paths hold with room: setup slack 384 to 519 ps, toward the ``cfg``
+  copies, and hold slack 47.1 to 64.6 ps, toward the scan inputs.
+* Of the next 17 (133 to 164 um), 14 carry the gradient decision of
+  aggregation, ``u_agg.steep_path``, ``u_agg.p2_band`` and
+  ``u_agg.path_group_q``, to the per-root P2 minima
+  ``u_agg.g_root[0..2].least_p2_q`` and ``least_q``: worst setup slack
+  82.8 ps, worst hold slack 50.0 ps. The other three carry the threshold from
+  ``u_frame.cfg[39]`` to ``u_agg.steep_delay1`` (setup 301.0 ps), a scan hop
+  into ``u_frame.pending[46]`` (hold 45.4 ps) and aggregation's local reset to
+  its P1 + P2 register (setup 367.5 ps).
+
+The nets of least setup slack carry the left path's P2 offset
+``u_agg.left_s_p2`` into the tiles' ``g_left`` values (21.3, 35.7 and 44.2 ps,
+on rebuffered nets of 8 to 34 um) and the P1 setting into the path minima
+(31.8 ps); the paths were in the frozen layout and the change rebuffered them.
+The nets of least hold slack are scan shift paths from one flop to the next
+scan input: 11.0 ps from ``u_agg.steep_delay1``, 15.8 ps from
+``u_agg.p2_band[7]`` and 17.1 ps from ``u_agg.threshold[5]``, all three new
+flops of the change, and the rest between flops of the register port and of
+aggregation. These slacks already count the 8 ps hold uncertainty of the
+constraints.
