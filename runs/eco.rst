@@ -291,6 +291,19 @@ The ECO layout E6 is signed off. Its figures are in ``runs/signoff.csv`` under
 worst paths at FF are scan-input paths inside the aggregation tiles, which the
 change did not touch.
 
+The same ``make signoff`` at commit 96241f1, on the replacement machine,
+repeated the whole run on E6 as rebuilt by clean CI (``final.def``
+719ffedf162d). It passed with the same figures (setup +17.0 ps, hold +5.3 ps,
+139.8 mW, 105,662 stock markers), and with ``record`` now applicable and
+passing:
+
+.. code-block:: text
+
+   SIGNOFF PASS eboli_seam_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The whole of ``make signoff`` (own checks, both hand-offs, both whole runs, the
+ECO's mutants, equivalence and path trace) took 58 minutes there.
+
 Where the wire went
 -------------------
 

@@ -186,6 +186,17 @@ Every figure equals that of the recorded run above (setup +18.5 ps at SS, hold
 rules (``drc_violations`` 0, 104,918 stock markers in the 131 windows run), and
 the mutants drew the same five survivors (tb/README.rst).
 
+The run was repeated by ``make signoff`` on a replacement machine, at commit
+96241f1, on the layout that a clean CI run had rebuilt bit for bit
+(``final.def`` a66915dbae41). It passed with every figure above unchanged
+(104,918 stock markers, the same five survivors). The check ``record`` now
+applies, since ``runs/signoff.csv`` holds the recorded row, and passed as well:
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS eboli_seam: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Own checks on the final layout
 ------------------------------
 
