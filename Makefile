@@ -128,15 +128,29 @@ ci-layout: count equiv check-floorplan check-floorplan-bad
 	$(MAKE) ci-routed
 	$(MAKE) eco-checks
 
-ci-routed: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds check-bump-sources check-cells check-cells-bad \
+ci-routed: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds check-bump-sources check-bump-sources-bad check-cells check-cells-bad \
 		scan-sim scan-sim-bad xsim xsim-bad
 	signoff run signoff/$(TOP).toml --only $(CI_ROUTED) --out $(CI_DIR)/routed -j 4
 
 # every stage from a clean checkout, the whole sign-off run and the project's own checks
-.PHONY: signoff
-signoff: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds $(PNR_LOGS)/clock_report.log check-floorplan \
-		check-bump-sources check-cells scan-sim xsim handoff check-handoff
+.PHONY: signoff tall
+signoff: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds $(PNR_LOGS)/clock_report.log clock-routed check-floorplan \
+		check-bump-sources check-cells scan-sim xsim handoff check-handoff tall
 	signoff run signoff/$(TOP).toml -j 8
 	$(MAKE) --no-print-directory eco-mutants eco-mutants-bad
 	$(MAKE) --no-print-directory eco-signoff
 	$(MAKE) --no-print-directory eco-paths
+
+# two frames of one band at the largest height, too long for the sign-off bench
+tall:
+	sh tests/run_tall.sh build/tall
+
+# the supply sources with the first VDD point moved by 0.72 um, which the comparison must refuse
+.PHONY: check-bump-sources-bad
+check-bump-sources-bad: check-bump-sources
+	$(PYTHON) -c 'import re, sys; text = open(sys.argv[1]).read(); \
+		print(re.sub(r"(sources.VDD = \[\[\"M9\", )([0-9.]+)", lambda m: m.group(1) + "%.3f" % (float(m.group(2)) + 0.72), text, 1), end="")' \
+		signoff/bumps.toml > $(PNR_REPORTS)/bumps_bad.toml
+	status=0; cmp -s $(PNR_REPORTS)/bumps.toml $(PNR_REPORTS)/bumps_bad.toml || status=$$?; \
+	cmp $(PNR_REPORTS)/bumps.toml $(PNR_REPORTS)/bumps_bad.toml || true; \
+	test $$status -eq 1

@@ -6,12 +6,15 @@ ECO_SRC := $(ECO_DIR)/src
 ECO_SYN_DIR := $(ECO_DIR)/syn
 ECO_NETLIST := $(ECO_SYN_DIR)/$(TOP).v
 ECO_PNR := $(PNR_DIR)/eco
+CLOCK_ROUTED_DIR := $(PNR_DIR)/clock_routed
+ECO_CLOCK_ROUTED_DIR := $(ECO_PNR)/clock_routed
 ECO_HOOKS := tools/eco_hooks.tcl
 ECO_SOURCES := $(sort $(wildcard rtl/*.sv model/*.py tb/*.sv tb/models/*.sv)) model/README.rst tb/README.rst \
 	tests/cases/README.rst tests/gatesim/reset_x_tb.sv design.json
 ECO_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
 
-.PHONY: eco eco-gds eco-checks eco-equiv eco-report eco-report-bad eco-handoff eco-signoff
+.PHONY: eco eco-gds eco-checks eco-equiv eco-report eco-report-bad eco-constants eco-constants-bad eco-handoff \
+	eco-signoff clock-routed eco-clock-routed eco-layout-image
 
 eco: $(ECO_PNR)/final.odb
 eco-gds: $(ECO_PNR)/final.gds
@@ -45,6 +48,12 @@ $(ECO_PNR)/%: export ECO_SYNTH := $(ECO_NETLIST)
 $(ECO_PNR)/%: export ECO_SCAN_NETLIST := $(ECO_PNR)/scan.v
 $(ECO_PNR)/%: export ECO_NEW_FLOPS := $(ECO_PNR)/new_flops.txt
 $(ECO_PNR)/%: export ECO_HOOKS := $(ECO_HOOKS)
+$(ECO_PNR)/%: export ECO_CLOCK_SINKS := $(CLOCK_ROUTED_DIR)/clock_sinks.tsv
+$(ECO_PNR)/%: export ECO_CLOCK_SKEW_GOAL := 45
+$(ECO_PNR)/%: export ECO_CLOCK_AIM := 30
+$(ECO_PNR)/%: export ECO_CLOCK_BUFFER := BUFx4_ASAP7_75t_L
+$(ECO_PNR)/%: export ECO_CLOCK_LAST_PS := 45
+$(ECO_PNR)/%: export ECO_CLOCK_STAGE_PS := 30
 
 $(ECO_PNR)/eco_base.odb: $(PNR_DIR)/final.odb
 	mkdir -p $(ECO_PNR)/logs $(ECO_PNR)/reports
@@ -58,7 +67,8 @@ $(ECO_PNR)/scan.v: $(call stamped,flow/eco_netlist.tcl) $(PNR_COMMON) $(ECO_NETL
 	$(ROUTER_RUN) $(call source,$<) > $(ECO_PNR)/logs/netlist.log 2>&1 || { tail -20 $(ECO_PNR)/logs/netlist.log; exit 1; }
 	test -s $@
 
-$(ECO_PNR)/eco_global_route.odb: $(call stamped,flow/eco.tcl $(ECO_HOOKS)) $(ROUTE_COMMON) $(ECO_PNR)/scan.v $(ECO_PNR)/eco_base.odb
+$(ECO_PNR)/eco_global_route.odb: $(call stamped,flow/eco.tcl $(ECO_HOOKS)) $(ROUTE_COMMON) $(ECO_PNR)/scan.v $(ECO_PNR)/eco_base.odb \
+	$(CLOCK_ROUTED_DIR)/clock_sinks.tsv
 $(ECO_PNR)/13_detail_route.odb: $(call stamped,flow/eco_route.tcl) $(ROUTE_COMMON) $(ECO_PNR)/eco_global_route.odb
 $(ECO_PNR)/14_fill.odb: $(call stamped,flow/fill.tcl) $(ROUTE_COMMON) $(ECO_PNR)/13_detail_route.odb
 $(ECO_PNR)/final.odb: $(call stamped,flow/finish.tcl) $(ROUTE_COMMON) $(ECO_PNR)/14_fill.odb
@@ -76,6 +86,42 @@ $(ECO_PNR)/final.gds: $(call stamped,scripts/gds_merge.py flow/route.mk) $(ECO_P
 		--out $@ > $(ECO_PNR)/logs/gds_merge.log 2>&1 || { cat $(ECO_PNR)/logs/gds_merge.log; exit 1; }
 	cat $(ECO_PNR)/logs/gds_merge.log
 
+# Insertion and skew of each routed tree on its extracted wires. The frozen layout's report may
+# stand with a limit missed, which signoff/pending must list; the changed layout's may not.
+CLOCK_ROUTED_RUN = NUM_CORES=4 $(ROUTER_RUN) scripts/clock_report.tcl
+
+$(CLOCK_ROUTED_DIR)/clock_sinks.tsv: $(call stamped,scripts/clock_report.tcl) $(PNR_COMMON) $(PNR_DIR)/final.odb
+	mkdir -p $(dir $@)
+	REPORTS_DIR=$(dir $@) CLOCK_DATABASE=$(PNR_DIR)/final.odb CLOCK_REPORT_ONLY=1 $(CLOCK_ROUTED_RUN) \
+		> $(dir $@)clock_report.log 2>&1 || { tail -20 $(dir $@)clock_report.log; exit 1; }
+	cat $(dir $@)clock_report.txt
+
+clock-routed: $(CLOCK_ROUTED_DIR)/clock_sinks.tsv
+	@if grep -qx 'clock report: pass' $(CLOCK_ROUTED_DIR)/clock_report.txt; then \
+		echo "routed clock report: pass"; \
+	elif grep -q '^clock_routed ' signoff/pending; then \
+		echo "routed clock report: FAIL, listed in signoff/pending"; \
+	else \
+		echo "routed clock report: FAIL"; exit 1; \
+	fi
+
+$(ECO_CLOCK_ROUTED_DIR)/clock_sinks.tsv: $(call stamped,scripts/clock_report.tcl) $(PNR_COMMON) $(ECO_PNR)/final.odb
+	mkdir -p $(dir $@)
+	REPORTS_DIR=$(dir $@) CLOCK_DATABASE=$(ECO_PNR)/final.odb $(CLOCK_ROUTED_RUN) \
+		> $(dir $@)clock_report.log 2>&1 || { cat $(dir $@)clock_report.txt; exit 1; }
+	cat $(dir $@)clock_report.txt
+
+eco-clock-routed: $(ECO_CLOCK_ROUTED_DIR)/clock_sinks.tsv
+
+# picture of the routed changed layout
+eco-layout-image: doc/layout_eco.png
+
+doc/layout_eco.png: $(ECO_PNR)/final.def $(call stamped,scripts/layout_image.tcl)
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) MACRO_NAMES="fakeram_256x64 fakeram7_256x32" \
+		LAYOUT_DEF=$< LAYOUT_PNG=$(abspath $@) LAYOUT_WIDTH=500 \
+		$(OPENROAD) -no_init -exit scripts/layout_image.tcl > $(ECO_PNR)/logs/layout_image.log 2>&1
+	test -s $@
+
 # what the change added, removed, resized and moved, with the outline, pins and memories held
 ECO_REPORT = $(PYTHON) scripts/eco_report.py --base $(PNR_DIR)/final.def
 
@@ -92,10 +138,25 @@ eco-report-bad: $(ECO_PNR)/bad/final.def
 	cat $(ECO_PNR)/reports/eco_changes_bad.txt; \
 	test $$status -eq 1 && grep -q '^FAIL memories' $(ECO_PNR)/reports/eco_changes_bad.txt
 
+# constant inputs on logic cells, and logic that nothing reads, which the netlist update can leave
+CHECK_CONSTANTS = $(PYTHON) scripts/check_constants.py $(addprefix --lef ,$(PNR_LEFS))
+
+eco-constants: $(ECO_PNR)/final.def $(call stamped,scripts/check_constants.py)
+	$(CHECK_CONSTANTS) --def $< | tee $(ECO_PNR)/reports/constants.txt
+
+# a copy with a tie cell on an inverter and a cell whose only load is cut, which must fail
+eco-constants-bad: $(ECO_PNR)/final.def $(call stamped,scripts/check_constants.py)
+	mkdir -p $(ECO_PNR)/bad
+	$(CHECK_CONSTANTS) --def $< --plant $(ECO_PNR)/bad/constants.def
+	status=0; $(CHECK_CONSTANTS) --def $(ECO_PNR)/bad/constants.def > $(ECO_PNR)/reports/constants_bad.txt || status=$$?; \
+	tail -4 $(ECO_PNR)/reports/constants_bad.txt; \
+	test $$status -eq 1 && grep -q '^FAIL 1 constant inputs on logic cells, 1 logic cells' $(ECO_PNR)/reports/constants_bad.txt
+
 # the own checks of the routed block, on the changed layout
 ECO_GATESIM := $(ECO_DIR)/gatesim
 
-eco-checks: $(ECO_PNR)/final.def $(ECO_PNR)/final.v $(ECO_PNR)/final.gds eco-report eco-report-bad
+eco-checks: $(ECO_PNR)/final.def $(ECO_PNR)/final.v $(ECO_PNR)/final.gds eco-report eco-report-bad eco-constants \
+		eco-constants-bad eco-clock-routed
 	$(PYTHON) scripts/check_cells.py --def $(ECO_PNR)/final.def | tee $(ECO_PNR)/reports/check_cells.txt
 	$(BUMP_SOURCES:$(PNR_DIR)/final.def=$(ECO_PNR)/final.def) --out $(ECO_PNR)/reports/bumps.toml
 	cmp -s $(ECO_PNR)/reports/bumps.toml signoff/bumps.toml \

@@ -121,6 +121,134 @@ foreach bterm [[block] getBTerms] {
 }
 puts "eco ports: $port_loads loads moved behind port buffers"
 
+# The netlist update keeps some routed cells and ties the inputs that the new logic leaves spare.
+# Each such cell becomes the smaller cell of the function that remains, keyed by family, tied pin
+# and level, with the new cell's pins taken from the old ones.
+set fold_rules {
+  {AO21 B 0}   {AND2x2 {A A1 B A2}}
+  {AO32 A1 0}  {AND2x2 {A B1 B B2}}
+  {AO32 B2 0}  {AND3x1 {A A1 B A2 C A3}}
+  {OA211 B 1}  {OA21x2 {A1 A1 A2 A2 B C}}
+  {OA222 B1 1} {OA22x2 {A1 A1 A2 A2 B1 C1 B2 C2}}
+}
+set folds {}
+foreach inst [[block] getInsts] {
+  if {![regexp {^TIE(HI|LO)x} [[$inst getMaster] getName] -> level]} continue
+  foreach tie_pin [$inst getITerms] {
+    if {![$tie_pin isOutputSignal] || [$tie_pin getNet] eq "NULL"} continue
+    foreach iterm [[$tie_pin getNet] getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {![$iterm isInputSignal] || [$master isSequential] || [$master isBlock]} continue
+      if {![regexp {^([A-Z]+[0-9]*)x[0-9p]+f?_ASAP7_75t_(R|L|SL)$} [$master getName] -> family flavour]} {
+        error "tie cell [$inst getName] drives [$master getName], which no rule reads"
+      }
+      if {$family eq "BUF"} continue
+      set key [list $family [[$iterm getMTerm] getName] [expr {$level eq "HI"}]]
+      if {![dict exists $fold_rules $key]} {
+        error "no rule folds [[$iterm getInst] getName] ([$master getName]) with $key"
+      }
+      if {[lsearch -exact $folds [$iterm getInst]] >= 0} {
+        error "[[$iterm getInst] getName] has more than one tied input"
+      }
+      lappend folds [$iterm getInst] $key $flavour
+    }
+  }
+}
+
+foreach {inst key flavour} $folds {
+  lassign [dict get $fold_rules $key] base pin_map
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
+      dict set nets [[$iterm getMTerm] getName] [$iterm getNet]
+    }
+  }
+
+  # an AND whose inputs share a net needs one input fewer
+  set old_pins {}
+  set sources {}
+  foreach {new_pin old_pin} $pin_map {
+    set net [dict get $nets $old_pin]
+    if {$net in $sources} continue
+    lappend sources $net
+    lappend old_pins $old_pin
+  }
+  if {$base eq "AND3x1" && [llength $old_pins] == 2} {
+    set base AND2x2
+    set pin_map [list A [lindex $old_pins 0] B [lindex $old_pins 1]]
+  }
+
+  set name [$inst getName]
+  lassign [$inst getLocation] x y
+  set output [dict get $nets Y]
+  odb::dbInst_destroy $inst
+  set inst [odb::dbInst_create [block] [[ord::get_db] findMaster ${base}_ASAP7_75t_$flavour] $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  foreach {new_pin old_pin} $pin_map {
+    [$inst findITerm $new_pin] connect [dict get $nets $old_pin]
+  }
+  [$inst findITerm Y] connect $output
+}
+puts "eco fold: [expr {[llength $folds] / 3}] cells with a tied input folded"
+
+# Combinational cells whose outputs reach no load and no port are removed, and so are the cells
+# that then feed nothing, until none is left.
+proc remove_unread {} {
+  set removed {}
+  set candidates [lmap inst [[block] getInsts] {$inst getName}]
+  while {[llength $candidates]} {
+    set next {}
+    foreach name $candidates {
+      set inst [[block] findInst $name]
+      if {$inst eq "NULL"} continue
+      set master [$inst getMaster]
+      if {[$master isSequential] || [$master isBlock] || [$inst isDoNotTouch]} continue
+      set outputs 0
+      set read 0
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        incr outputs
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        if {[$net getBTermCount] > 0} {
+          set read 1
+        }
+        foreach other [$net getITerms] {
+          if {[$other isInputSignal]} {
+            set read 1
+          }
+        }
+      }
+      if {$outputs == 0 || $read} continue
+      lappend removed [$inst getName]
+      set nets {}
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ([$iterm isInputSignal] || [$iterm isOutputSignal])} {
+          lappend nets $net
+        }
+      }
+      odb::dbInst_destroy $inst
+      foreach net [lsort -unique $nets] {
+        if {[$net getITermCount] == 0 && [$net getBTermCount] == 0} {
+          odb::dbNet_destroy $net
+          continue
+        }
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            lappend next [[$iterm getInst] getName]
+          }
+        }
+      }
+    }
+    set candidates [lsort -unique $next]
+  }
+  return $removed
+}
+set removed [remove_unread]
+puts "eco unread: [llength $removed] cells removed ([join [lrange $removed 0 19] {, }])"
+
 set touched {}
 dict for {name pins} [connections] {
   if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
@@ -317,6 +445,67 @@ foreach inst $touched {
   }
 }
 puts "eco clocks: $moved_clocks touched flops moved to their nearest clock leaf, every touched flop among its leaf's flops"
+
+# a leaf that gave up all its flops leaves its buffer unread
+set kept_names [lmap inst $touched {$inst getName}]
+set removed [remove_unread]
+puts "eco unread: [llength $removed] cells removed after the clock moves ([join $removed {, }])"
+set touched [lmap name $kept_names {
+  set inst [[block] findInst $name]
+  if {$inst eq "NULL"} continue
+  set inst
+}]
+
+# On its extracted wires the frozen tree reaches some memory clock pins far ahead of the flops,
+# since the placed estimate read their long upper-level wires as slow. Each memory clock pin more
+# than the goal ahead of the latest flop of its clock takes a chain of buffers beside the pin,
+# sized from the delay of the last stage, which drives the memory, and of each stage before it.
+set latest {}
+set early {}
+set input [open $::env(ECO_CLOCK_SINKS)]
+while {[gets $input line] >= 0} {
+  lassign [split $line \t] clock kind pin arrival
+  if {![string is double -strict $arrival] || $kind ni {flop sram}} {
+    error "unreadable line in $::env(ECO_CLOCK_SINKS): $line"
+  }
+  if {$kind eq "flop"} {
+    if {![dict exists $latest $clock] || $arrival > [dict get $latest $clock]} {
+      dict set latest $clock $arrival
+    }
+  } else {
+    lappend early [list $clock $pin $arrival]
+  }
+}
+close $input
+
+set balanced 0
+set buffer_master [[ord::get_db] findMaster $::env(ECO_CLOCK_BUFFER)]
+foreach sink $early {
+  lassign $sink clock pin arrival
+  set aim [expr {[dict get $latest $clock] - $::env(ECO_CLOCK_AIM)}]
+  if {$arrival >= [dict get $latest $clock] - $::env(ECO_CLOCK_SKEW_GOAL)} continue
+  set stages [expr {1 + max(0, round(($aim - $arrival - $::env(ECO_CLOCK_LAST_PS)) / $::env(ECO_CLOCK_STAGE_PS)))}]
+
+  set memory [[block] findInst [file dirname $pin]]
+  set iterm [$memory findITerm [file tail $pin]]
+  lassign [$iterm getAvgXY] found x y
+  set net [$iterm getNet]
+  $iterm disconnect
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set buffer [odb::dbInst_create [block] $buffer_master clkbuf_balance_${balanced}_$stage]
+    $buffer setLocation [expr {$x - [dbu 2]}] $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create [block] clknet_balance_${balanced}_$stage]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+  }
+  $iterm connect $net
+  puts [format "eco clock balance: %s at %.1f ps, %d ps behind the latest flop, %d buffers" \
+    $pin $arrival [expr {round([dict get $latest $clock] - $arrival)}] $stages]
+  incr balanced
+}
+puts "eco clock balance: $balanced memory clock pins"
 
 # Place and route the change, then repair it at both corners. Setup repair changes a few cells
 # at a time on failing paths, and hold repair pads only the ends that miss its margin, so the

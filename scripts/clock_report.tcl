@@ -1,12 +1,31 @@
 source flow/setup.tcl
-read_stage $::env(CLOCK_STAGE)
+
+# A placed tree is timed on estimated wires. A routed database is timed on its extracted
+# wires, since the estimate runs every clock wire on M5 and reads long wires of the upper
+# levels as far slower than they route.
+set routed [info exists ::env(CLOCK_DATABASE)]
+if {$routed} {
+  read_libraries
+  read_db $::env(CLOCK_DATABASE)
+} else {
+  read_stage $::env(CLOCK_STAGE)
+}
 set ::clock_tree_built 1
 read_constraints
-estimate_parasitics -placement
+if {$routed} {
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $reports/clock_report.spef
+  read_spef $reports/clock_report.spef
+} else {
+  estimate_parasitics -placement
+}
 
 set insertion_limit $::env(CLOCK_INSERTION_LIMIT)
 set skew_limit $::env(CLOCK_SKEW_LIMIT)
 set failures {}
+set misses {}
 
 # clock pins of flops and SRAMs; clock gates are no sinks
 set sinks {}
@@ -57,6 +76,16 @@ set derated [arrivals]
 unset_timing_derate
 set nominal [arrivals]
 
+# every sink with its arrival, for the balancing of a later change
+set sink_file [open $reports/clock_sinks.tsv w]
+dict for {clock entries} $nominal {
+  foreach entry $entries {
+    lassign $entry arrival kind pin
+    puts $sink_file [format "%s\t%s\t%s\t%.1f" $clock $kind $pin $arrival]
+  }
+}
+close $sink_file
+
 set output [open $reports/clock_report.txt w]
 puts $output [format "%-8s %6s %5s %8s %8s %8s %8s %12s %12s  %s" \
   clock flops srams min_ps mean_ps max_ps skew_ps max_late_ps skew_late_ps verdict]
@@ -74,11 +103,11 @@ foreach clock [lmap clock [all_clocks] { get_name $clock }] {
   set verdict pass
   if {$late > $insertion_limit} {
     set verdict fail
-    lappend failures [format "clock %s: insertion %.1f ps over %s" $clock $late $insertion_limit]
+    lappend misses [format "clock %s: insertion %.1f ps over %s" $clock $late $insertion_limit]
   }
   if {$skew > $skew_limit} {
     set verdict fail
-    lappend failures [format "clock %s: skew %.1f ps over %s" $clock $skew $skew_limit]
+    lappend misses [format "clock %s: skew %.1f ps over %s" $clock $skew $skew_limit]
   }
   puts $output [format "%-8s %6d %5d %8.1f %8.1f %8.1f %8.1f %12.1f %12.1f  %s" $clock $flops $srams \
     $early $mean $late $skew $late_late [expr {$late_late - $late_early}] $verdict]
@@ -95,11 +124,14 @@ foreach clock [lmap clock [all_clocks] { get_name $clock }] {
   }
 }
 
-foreach failure $failures {
+foreach failure [concat $failures $misses] {
   puts $output "FAIL $failure"
 }
-puts $output [expr {[llength $failures] ? "clock report: FAIL" : "clock report: pass"}]
+puts $output [expr {[llength $failures] + [llength $misses] ? "clock report: FAIL" : "clock report: pass"}]
 close $output
-if {[llength $failures]} {
-  error "clock report: [llength $failures] failures, see $reports/clock_report.txt"
+
+# A report of a routed tree may stand with limits missed, to be judged against the open items;
+# a sink without a clock or an arrival always stops it.
+if {[llength $failures] || ([llength $misses] && ![info exists ::env(CLOCK_REPORT_ONLY)])} {
+  error "clock report: [llength $failures] failures and [llength $misses] limits missed, see $reports/clock_report.txt"
 }
