@@ -116,8 +116,11 @@ ci:
 ci-function: $(ECO_DIR)/design.json
 	mkdir -p $(CI_DIR)
 	$(PYTHON) model/check_range.py > $(CI_DIR)/range.log 2>&1 || { cat $(CI_DIR)/range.log; exit 1; }
+	$(PYTHON) model/check_seam_cost.py > $(CI_DIR)/seam_cost.log 2>&1 || { cat $(CI_DIR)/seam_cost.log; exit 1; }
 	signoff run signoff/$(TOP).toml --only $(CI_FUNCTION) --out $(CI_DIR)/function -j 4
 	$(PYTHON) $(ECO_SRC)/model/check_range.py > $(CI_DIR)/eco_range.log 2>&1 || { cat $(CI_DIR)/eco_range.log; exit 1; }
+	$(PYTHON) $(ECO_SRC)/model/check_seam_cost.py > $(CI_DIR)/eco_seam_cost.log 2>&1 \
+		|| { cat $(CI_DIR)/eco_seam_cost.log; exit 1; }
 	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench --out $(CI_DIR)/eco-function -j 4
 	$(MAKE) --no-print-directory eco-mutants eco-mutants-bad
 
@@ -128,8 +131,8 @@ ci-layout: count equiv check-floorplan check-floorplan-bad
 	$(MAKE) ci-routed
 	$(MAKE) eco-checks
 
-ci-routed: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds check-bump-sources check-bump-sources-bad check-cells check-cells-bad \
-		scan-sim scan-sim-bad xsim xsim-bad
+ci-routed: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds clock-routed check-bump-sources check-bump-sources-bad \
+		check-cells check-cells-bad scan-sim scan-sim-bad xsim xsim-bad
 	signoff run signoff/$(TOP).toml --only $(CI_ROUTED) --out $(CI_DIR)/routed -j 4
 
 # every stage from a clean checkout, the whole sign-off run and the project's own checks

@@ -38,6 +38,9 @@ First review
        reset state, with the payload held while the request is high and no shadow
        write or commit while a transfer is open (see also R-5).
      - ``test=core_reset_even``, ``test=core_reset_odd``, ``test=reg_reset``
+       (register-domain resets after one and after two commits, the second of
+       four ``reg_clk`` cycles and followed by a commit that the next band must
+       show)
    * - DR-3
      - Along the south row, 12 macros, six pin channels and the south pin gap
        made 248 to 260 um, and 11 east macros needed three columns, 310 to 326 um
@@ -77,7 +80,9 @@ First review
      - medium
      - Every clock gate opens while its domain's synchronized reset is
        asserted, and the least reset length is four cycles.
-     - ``test=core_reset_even``, ``test=core_reset_odd``, the four-state reset
+     - ``test=core_reset_even`` (its second core reset lasts exactly four
+       ``clk`` cycles), ``test=core_reset_odd``, ``test=reg_reset`` (a
+       register-domain reset of four ``reg_clk`` cycles), the four-state reset
        run of the routed netlist (``make xsim``, tests/gatesim/README.rst)
    * - DR-8
      - A band height that is not a multiple of 8 left a cell row without a seam,
@@ -115,8 +120,12 @@ Second review
      - The subtracted amount is s(x) = m(x-2) - s(x-1), cleared at each row
        start, and s(x) replaces m in both the P2 term and the subtraction. The
        unnormalised offset then equals the minimum two pixels back exactly.
-     - ``model/check_range.py``; the model and RTL share the recurrence, and
-       ``test=left_negative`` checks the RTL against it
+     - ``model/check_range.py``: the review's row (P2 = 32, costs 8, 8, 8, 0,
+       0, 0) and every random row equal, in integers, the left path without
+       subtraction less its minimum two pixels back, and the best disparity
+       keeps its lead from pixel 13 on; ``--unshifted`` fails at pixel 3. The
+       model and RTL share the recurrence, and ``test=left_negative`` checks the
+       RTL against it
    * - R-2
      - The view difference for the seam used views warped toward the old seam,
        so away from the old seam it compared points that did not correspond and
@@ -124,7 +133,11 @@ Second review
      - medium
      - The seam cost takes its own samples, each view shifted by the full half
        disparity at every column.
-     - ``test=workload`` (two frames, a stored seam in the second)
+     - ``test=workload`` and ``test=frame_alone``, which the case generator
+       refuses unless a seam stored on an old seam changes when the seam cost
+       comes from the warped views; ``model/check_seam_cost.py``, whose wall case
+       moves the seam to columns 218 to 226 with the fix and keeps it at 122 with
+       the warped views (``--warped`` fails)
    * - R-3
      - A commit captured between a band's first beat and the arrival of its
        band-start marker at a later stage group gave that band mixed settings.

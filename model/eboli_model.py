@@ -218,13 +218,18 @@ def channels(pixels):
             ((pixels >> 14) & 0x3F).astype(np.int64)]
 
 
+def warp_shift(e, seam_column, cfg):
+    x = np.arange(e.shape[1], dtype=np.int64)[None, :]
+    dist = np.abs(x - seam_column[:, None])
+    k = np.maximum(0, 16 - ((16 * dist) >> cfg.ramp))
+    return (e * k) >> 5
+
+
 def warp_blend(left, right, e, seam_column, cfg, d):
     rows, width = e.shape
     x = np.arange(width, dtype=np.int64)[None, :]
     sc = seam_column[:, None]
-    dist = np.abs(x - sc)
-    k = np.maximum(0, 16 - ((16 * dist) >> cfg.ramp))
-    h = (e * k) >> 5
+    h = warp_shift(e, seam_column, cfg)
     check(np.all(h <= 8 * d - 4), "warp shift above 8D-4")
     t = x - sc
     a = np.clip(8 + ((16 * t) >> (cfg.feather + 1)), 0, 16)
@@ -236,10 +241,12 @@ def warp_blend(left, right, e, seam_column, cfg, d):
     return result[0] | (result[1] << 8) | (result[2] << 14)
 
 
-def seam_cost(left, right, e, cfg):
+# warped_toward takes the view difference from the views as the blend shifts them, the rule that the
+# specification replaced, and is kept only so that a case check can show the difference
+def seam_cost(left, right, e, cfg, warped_toward=None):
     rows, width = e.shape
     x = np.arange(width, dtype=np.int64)[None, :]
-    hs = e >> 1
+    hs = e >> 1 if warped_toward is None else warp_shift(e, warped_toward, cfg)
     vdiff = np.abs(sample(channels(left)[0], 16 * x + hs) - sample(channels(right)[0], 16 * x - hs))
     west = np.concatenate([e[:, :1], e[:, :-1]], axis=1)
     north = np.concatenate([e[:1], e[:-1]], axis=0)
@@ -281,7 +288,7 @@ def seam_search(cells):
 
 # one band
 
-def run_band(beats, cfg, seam_column, d, keep=False):
+def run_band(beats, cfg, seam_column, d, keep=False, warped_seam_cost=False):
     rows = beats.shape[0]
     left = (beats & 0xFFFFF).astype(np.int64)
     right = ((beats >> 20) & 0xFFFFF).astype(np.int64)
@@ -311,7 +318,7 @@ def run_band(beats, cfg, seam_column, d, keep=False):
     pixel = warp_blend(left, right, e, seam_column, cfg, d)
     words = (disp << 20) | pixel
 
-    vdiff, cells = seam_cost(left, right, e, cfg)
+    vdiff, cells = seam_cost(left, right, e, cfg, seam_column if warped_seam_cost else None)
     energy, back, seam = seam_search(cells)
 
     debug = None

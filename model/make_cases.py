@@ -32,11 +32,12 @@ class Stimulus:
     def drain(self):
         self.words.append(model.OP_DRAIN << 60)
 
-    def core_reset(self):
-        self.words.append(model.OP_CORE_RESET << 60)
+    # cycles of the reset's own clock, 0 for the bench's choice
+    def core_reset(self, cycles=0):
+        self.words.append((model.OP_CORE_RESET << 60) | cycles)
 
-    def reg_reset(self):
-        self.words.append(model.OP_REG_RESET << 60)
+    def reg_reset(self, cycles=0):
+        self.words.append((model.OP_REG_RESET << 60) | cycles)
 
     def beats(self, pixels, frame=True, band=True, start=0, stop=None, markers=None):
         flat = pixels.ravel()
@@ -128,6 +129,7 @@ def case_workload():
     s.drain()
     s.checks.append(lambda m: check_seams(m, [False, True]))
     s.checks.append(lambda m: check_seam_matters(m, 1, second))
+    s.checks.append(check_seam_samples)
     return s
 
 
@@ -160,6 +162,7 @@ def case_frame_alone():
             s.beats(plain_band(100 + 20 * frame + b, 8), frame=(b == 0))
         s.drain()
     s.checks.append(lambda m: check_seams(m, [False] * model.BANDS + [True] * model.BANDS))
+    s.checks.append(check_seam_samples)
     return s
 
 
@@ -286,7 +289,7 @@ def case_core_reset(odd):
     # runs on the defaults (480 cell rows), so a second reset cuts it short
     if not odd:
         s.beats(plain_band(410, 8), frame=True, stop=1100)
-        s.core_reset()
+        s.core_reset(cycles=4)
 
     # the shadows survive the core reset, so a bare commit restores the old settings
     if odd:
@@ -311,7 +314,8 @@ def case_core_reset(odd):
 
 
 def case_reg_reset():
-    s = Stimulus("reg_reset", "register-domain reset in mid-band; the active and pending settings stay")
+    s = Stimulus("reg_reset", "register-domain resets in mid-band after one and after two commits; the settings "
+                 "in force stay, a commit after the second reset carries only what was written since")
     s.write("HEIGHT", 1)
     s.write("P2", 40)
     s.write("FEATHER", 2)
@@ -327,13 +331,35 @@ def case_reg_reset():
     s.beats(plain_band(503, 8), frame=False)
     s.commit()
     s.beats(plain_band(504, 8), frame=False)
-    s.beats(plain_band(505, 8), frame=True)
+
+    # the core was not reset, so its handshake has seen two commits when the second reset falls
+    pixels = plain_band(505, 8)
+    s.beats(pixels, frame=True, stop=800)
+    for register, value in DROPPED_SETTINGS.items():
+        s.write(register, value)
+    s.beats(pixels, frame=True, start=800, stop=1000)
+    s.reg_reset(cycles=4)
+    s.write("HEIGHT", 1)
+    for register, value in RESET_SETTINGS.items():
+        s.write(register, value)
+    s.commit()
+    s.beats(pixels, frame=True, start=1000)
+    last = plain_band(506, 8)
+    s.beats(last, frame=False)
     s.drain()
     kept = dict(height=1, p2=40, feather=2)
     fresh = dict(model.DEFAULTS.__dict__, height=1)
-    s.checks.append(lambda m: check_configs(m, [kept, kept, kept, fresh, fresh]))
-    s.checks.append(lambda m: check_seams(m, [False, False, False, False, True]))
+    written = dict(fresh, **{field(register): value for register, value in RESET_SETTINGS.items()})
+    dropped = {field(register): value for register, value in DROPPED_SETTINGS.items()}
+    s.checks.append(lambda m: check_configs(m, [kept, kept, kept, fresh, fresh, written]))
+    s.checks.append(lambda m: check_seams(m, [False, False, False, False, True, True]))
+    s.checks.append(lambda m: check_settings_show(m, 5, last, fresh, dropped))
     return s
+
+
+# written before the second register-domain reset, which must drop them, and after it
+DROPPED_SETTINGS = {"P2": 20, "FEATHER": 0}
+RESET_SETTINGS = {"P1": 14, "UNIQUENESS": 9, "RAMP": 4}
 
 
 def case_errors():
@@ -442,6 +468,25 @@ def check_late_commit(m, sequence, pixels):
         require(differ > 0, f"a late {register} changes nothing in band {sequence}")
 
 
+def field(register):
+    return model.REGISTERS[ADDRESS[register]][0]
+
+
+# the band's output would change with the settings in force before its commit, with any one write that a
+# register reset dropped, or with any one field of the commit as it was before
+def check_settings_show(m, sequence, pixels, before, dropped):
+    band = m.bands[sequence]
+    words, _, _, _ = model.run_band(pixels, band.cfg, band.seam_column, m.d)
+    others = [("the settings before the commit", before)]
+    others += [(f"{key} = {value} kept through the reset", {key: value}) for key, value in dropped.items()]
+    others += [(f"{key} = {value} from before the commit", {key: value}) for key, value in before.items()
+               if getattr(band.cfg, key) != value]
+    for what, fields in others:
+        other, _, _, _ = model.run_band(pixels, dataclasses.replace(band.cfg, **fields), band.seam_column, m.d)
+        differ = int(np.count_nonzero(other != words))
+        require(differ > 0, f"band {sequence} is the same with {what}")
+
+
 def check_default_band(m):
     band = next(b for b in m.bands if b.interrupted and b.cfg == model.DEFAULTS)
     require(band.outputs > 0, "the band on the defaults after a core reset has no defined output")
@@ -460,6 +505,19 @@ def check_low_seam_matters(m, sequence, pixels, first_row):
     require(differ > 8 * WIDTH, f"a one-cell move of the seam below cell row {first_row - 1} changes only {differ} beats")
     require(len(columns) > 1, f"the seam below cell row {first_row - 1} is one straight column")
     band.stats["low_seam_effect"] = differ
+
+
+# some band on a stored seam must store another seam when its seam cost comes from the views warped toward
+# the old seam, as the blend uses them
+def check_seam_samples(m):
+    bands = [b for b in m.bands if b.seam_used and not b.interrupted]
+    require(bands, "no band blends on a stored seam")
+    moved = 0
+    for band in bands:
+        pixels = np.array(band.beats, dtype=np.int64).reshape(-1, WIDTH)
+        _, seam, _, _ = model.run_band(pixels, band.cfg, band.seam_column, m.d, warped_seam_cost=True)
+        moved += int(np.count_nonzero(seam != band.seam))
+    require(moved > 0, "no band on a stored seam stores another seam with the seam cost from the warped views")
 
 
 def check_seam_matters(m, sequence, pixels):
