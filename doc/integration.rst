@@ -199,6 +199,27 @@ is a memory clock pin.
      - 43.6 and 47.4 ps
      - 441.7 ps
 
+The earliest ``clk`` sinks of the frozen layout are three SRAM clock pins that
+its tree reaches about 100 ps ahead of the flops (runs/signoff.rst, Routed
+clock skew). The ECO layout, which is the database to hand off, balances them,
+and its views (``make eco-handoff``) read the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner (ECO layout)
+     - ``clk`` earliest and latest
+     - ``reg_clk`` earliest and latest
+   * - SS
+     - 257.9 and 308.5 ps
+     - 68.3 and 77.6 ps
+   * - TT
+     - 194.2 and 231.1 ps
+     - 52.9 and 59.7 ps
+   * - FF
+     - 157.6 and 187.2 ps
+     - 43.7 and 49.2 ps
+
 The pixel interfaces are single-cycle to neighbours built to the same insertion
 delay, so the top's tree must deliver ``clk`` to this block and to both
 neighbours at the same time. The port budgets count from the mean clock arrival

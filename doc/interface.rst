@@ -146,8 +146,9 @@ and markers are held while ``out_valid`` is high and ``out_ready`` low.
 A band is 256 x 8 Hc beats. Every input beat gives exactly one output beat, in
 the same order. After a band's last input beat the block takes no input until
 the band's last output beat is in the output buffer and the band's traceback has
-ended, which is about 580 slots at D = 64. The last band of a frame therefore
-leaves completely without further input.
+ended. The flush takes about 580 slots at D = 64, and the traceback ends at most
+2 Hc + 16 slots after the band's last cell row (976 slots at Hc = 480). The last
+band of a frame therefore leaves completely without further input.
 
 Framing errors
 ~~~~~~~~~~~~~~

@@ -307,7 +307,10 @@ D = 64 it is about 580 slots, 0.06% of a full-height band.
 The first beat of the next band is accepted only after the flush has ended and
 the previous band's traceback has finished (at most 2 Hc + 16 slots after its
 last cell row). Bands therefore never share the pipeline, and a traceback never
-writes the seam store entries of the band being blended.
+writes the seam store entries of the band being blended. The two backpointer
+banks still alternate by band, as the memory map gives them, although with this
+wait no traceback overlaps the writes of the next band. The wait costs at most
+2 Hc + 16 slots a band, 0.1% of a band of 480 cell rows.
 
 Configuration
 ~~~~~~~~~~~~~
@@ -550,7 +553,9 @@ padding those cells during placement. In P27 the free area there is 1.13 and
 Clocking
 --------
 
-The clock enters at the south edge centre. The tree is built from the root with a
+The clock enters at the south edge centre. ``clock_gate`` wraps the LVT
+flavour of the integrated clock gate (``ICGx1_ASAP7_75t_L``), like the flops and
+clock buffers. The tree is built from the root with a
 skew bound, with LVT buffers, clock wires priced as M5 and a non-default rule on
 its upper levels. The SRAM clock pins whose clock also feeds registers are taken
 off the tree builder and joined to the register tree afterwards, each through a
@@ -558,3 +563,48 @@ buffer beside the tree net of the nearest arrival. The targets are at most 380 p
 of insertion at the slow corner to every flop and SRAM clock pin and 60 ps of
 skew; the trial tree of P27 gives 332 to 362 ps and 29.8 ps
 (``scripts/clock_report.tcl``).
+
+The placed estimate prices every clock wire as M5, which reads the long wires
+from the upper levels to some SRAM clock pins as slower than they route. On the
+extracted wires of the routed frozen layout R7, three SRAM clock pins arrive at
+238.8, 264.1 and 288.8 ps against flops at 314.3 to 342.5 ps, a skew of
+103.7 ps (``make clock-routed``). The ECO brings every SRAM clock pin that lies
+more than 45 ps ahead of the latest flop of its clock to about 30 ps ahead of
+it, through one or two LVT buffers beside the pin. The routed ECO layout reads
+298.7 to 343.1 ps and 44.4 ps (``make eco-clock-routed``).
+
+Timing exceptions
+~~~~~~~~~~~~~~~~~
+
+Every exception of the constraints is listed below with what shows it to be
+safe.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Exception
+     - Reason
+     - Shown by
+   * - ``scan_en`` at 0 in ``func``, at 1 in ``shift``
+     - defines the two modes
+     - the mode definitions of sign-off
+   * - ``func``: false path from ``scan_in``
+     - with ``scan_en`` at 0 no scan input reaches a register
+     - the equivalence proof of the routed netlist against the RTL, which holds
+       ``scan_en`` at 0 and in which the RTL reads no ``scan_in``
+       (``make equiv-routed``, sign-off ``equiv``)
+   * - ``func``: false path to ``scan_out``
+     - a test-only output, not read in functional mode
+       (doc/interface.rst); timed in ``shift`` against 3.0 ns
+     - the interface definition; sign-off ``slack`` in ``shift``
+   * - ``func``: 800 ps bound and no hold check from ``rst_n`` and
+       ``reg_rst_n``
+     - asynchronous assertion into a two-flop synchronizer, whose release is
+       taken in either cycle
+     - sign-off ``crossings`` on the two reset crossings, and the four-state
+       reset run (``make xsim``)
+   * - both modes: 800 ps bound and no hold check between ``clk`` and
+       ``reg_clk``
+     - asynchronous clocks, with the payload held stable while the request is
+       high
+     - sign-off ``crossings`` on the commit and status handshakes

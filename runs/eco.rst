@@ -191,6 +191,113 @@ routed netlists of E5 and E6 are proved equal to the patched RTL (``make
 eco-equiv``: EQUIVALENT, exit 0), and ``make eco-handoff`` wrote and checked
 the views of E5 and of E6 (13 of 13 each).
 
+Constants, unread logic and memory clocks (E7, E8)
+--------------------------------------------------
+
+The path trace of E6 (below) found the AND-OR cell ``_154270_`` with its input
+A1 tied low, so that ``_137983_``, which fed only its other AND inputs, was
+observed by no output. ``scripts/check_constants.py`` reads a routed DEF with
+the cells' pin directions and fails on a tie cell that drives a logic cell
+other than a buffer or a register, and on a logic cell none of whose outputs
+reaches a load or a port. On E6 it failed on five tied inputs, all placed by
+the router's netlist update, and on 17 unread cells::
+
+   constant input: eco30653 (TIELOx1_ASAP7_75t_L) -> _154270_/A1 (AO32x1_ASAP7_75t_L)
+   constant input: eco30654 (TIELOx1_ASAP7_75t_L) -> _154271_/B2 (AO32x1_ASAP7_75t_R)
+   unread cell: clkbuf_leaf_25__021794_ (BUFx8_ASAP7_75t_L)
+   FAIL 5 constant inputs on logic cells, 17 logic cells that nothing reads
+
+Sixteen of the unread cells are the buffers that held ``scan_out`` low in the
+synthesized netlist, left without a load once the chains were stitched; they
+stand in the frozen layout too, whose check reads 16 unread cells and no
+constant input. The seventeenth is a leaf buffer of the clock tree whose flops
+E6 had all moved to nearer leaves.
+
+E7 adds two steps to ``flow/eco.tcl``. After the netlist update, each cell with a
+tied input becomes the smaller cell of the function that remains, from a table
+keyed by family, pin and level (AO21 with B low is AND2, AO32 with A1 low is
+AND2, AO32 with B2 low is AND3 or AND2 where two inputs share a net, OA211 with
+B high is OA21, OA222 with B1 high is OA22); a tied input outside the table
+stops the stage. Then every combinational cell that nothing reads is removed,
+and so are the cells that feed only it, until none is left. The sweep runs
+again after the flop moves, for leaf buffers that they empty. It removed 24
+cells: ``_137983_``, the 16 stub buffers, the one tie cell that fed only stub
+buffers (two others also drive the constant read-data outputs and stay), the
+five tie cells of the folded inputs, and the empty leaf buffer.
+
+The routed clock report (``make clock-routed``) then measured the frozen tree on
+its extracted wires for the first time. The trial tree had been judged on the
+placed estimate, which prices every clock wire as M5 (P28: 332 to 362 ps, skew
+29.8 ps). On R7's wires the flops lie at 314.3 to 342.5 ps, but three memory
+clock pins, each fed by its own buffer from the second level of the tree, arrive
+early::
+
+   clock     flops srams   min_ps  mean_ps   max_ps  skew_ps  max_late_ps skew_late_ps  verdict
+   clk       19368    37    238.8    330.9    342.5    103.7        359.7        108.9  fail
+        238.8 sram u_agg.g_tile[2].u_tile.u_mem_up.u_ram/clk
+        264.1 sram u_agg.g_tile[4].u_tile.u_mem_ur.u_ram/clk
+        288.8 sram u_agg.g_tile[6].u_tile.u_mem_ur.u_ram/clk
+
+Sign-off's clock check, which passed at 23.0 ps, reads skew between the
+registers of timed paths and not over every sink. The frozen layout therefore
+misses the 60 ps target to every flop and memory clock pin, and the miss stands
+in ``signoff/pending`` (``clock_routed``). E8 adds to the ECO stage a chain of
+LVT buffers beside every memory clock pin that lies more than 45 ps ahead of the
+latest flop of its clock (``ECO_CLOCK_SKEW_GOAL``), sized to bring it about
+30 ps ahead of that flop: two buffers at the first pin and one at each of the
+others, placed and repaired with the rest of the change. The routed E8 reads
+298.7 to 343.1 ps and 44.4 ps of skew (``make eco-clock-routed``, part of
+``make eco-checks``, which fails on a missed limit). The three pins arrive at
+300.1, 301.4 and 330.7 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, flow's extraction
+     - E6
+     - E7
+     - E8
+   * - setup slack, SS
+     - +13.9 ps
+     - +14.8 ps
+     - +14.7 ps
+   * - hold slack, FF
+     - +5.3 ps
+     - +5.0 ps
+     - +5.0 ps
+   * - memory-input hold, worst
+     - 10.4 ps
+     - 10.3 ps
+     - 10.2 ps
+   * - cells added by design, setup and hold repair
+     - 94, 503, 11
+     - 74, 451, 11
+     - 77, 435, 12
+   * - constant inputs, unread cells (``make eco-constants``)
+     - 5, 17
+     - 0, 0
+     - 0, 0
+   * - clock skew over every sink, SS, extracted
+     - not run
+     - 104.0 ps
+     - 44.4 ps
+   * - logic cells, SLVT share
+     - 107,145, 7.7%
+     - 107,073
+     - 107,061, 7.6%
+   * - signal wire (centre line)
+     - 946,843 um (+2.99%)
+     - 946,344 um (+2.94%)
+     - 946,431 um (+2.95%)
+   * - added, removed, resized, changed, moved (``make eco-report``)
+     - 980, 94, 84, 0, 203
+     -
+     - 908, 106, 80, 5, 211
+
+``make eco-constants-bad`` plants a tie on an inverter and cuts the only load of
+a NAND-type cell in a copy of the DEF, and the check fails on both. The E7 and E8
+stages each took under a minute of router time on eight threads.
+
 Sign-off
 --------
 
@@ -286,7 +393,7 @@ d59385a82611 and the frozen ``final.def`` a66915dbae41, and nothing in
      - 107,211, 67.9%, 944,247 um
      - 107,145, 67.9%, 946,843 um
 
-The ECO layout E6 is signed off. Its figures are in ``runs/signoff.csv`` under
+The ECO layout E6 was signed off by that run. Its figures are in ``runs/signoff.csv`` under
 ``eboli_seam_eco``. The hold slack at FF is +5.3 ps in both layouts, and the
 worst paths at FF are scan-input paths inside the aggregation tiles, which the
 change did not touch.
@@ -303,6 +410,62 @@ passing:
 
 The whole of ``make signoff`` (own checks, both hand-offs, both whole runs, the
 ECO's mutants, equivalence and path trace) took 58 minutes there.
+
+E8 replaces E6 as the ECO layout. ``make signoff`` at commit c7a6abd rebuilt
+it from the scripts of commit 8a0d9b6 and ran the whole sign-off on it
+(``final.def`` eed146c881e8, ``final.gds`` c2a0ab5cc119, patched netlist
+d59385a82611, frozen ``final.def`` a66915dbae41), after the own checks of
+``make eco-checks``, the equivalence proof and the hand-off views had passed.
+It passed every check:
+
+.. code-block:: text
+
+   PASS  frozen       3 of 3 items passed, 392 s
+   PASS  clocks       19 of 19 items passed, 1176 s
+   PASS  drc          3 of 3 items passed, 1661 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS eboli_seam_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (whole run)
+     - E6
+     - E8
+   * - setup slack, func SS / shift SS
+     - +17.0 / +607.6 ps
+     - +17.9 / +610.9 ps
+   * - hold slack, func FF
+     - +5.3 ps
+     - +5.3 ps
+   * - clock latency, skew, port skew (SS)
+     - 325.4, 23.3, 12.0 ps
+     - 325.1, 23.3, 12.1 ps
+   * - worst clock slew (limit 60 ps)
+     - 34.4 ps
+     - 34.4 ps
+   * - frozen: added, removed, resized, moved; nets rerouted
+     - 980, 94, 84, 203; 2,096
+     - 908, 106, 85, 211; 2,068
+   * - power (workload, TT)
+     - 139.8 mW: clock 8.6, memories 89.6
+     - 139.8 mW: clock 8.7, memories 89.6
+   * - static IR drop, VDD / VSS
+     - 1.24% / 1.28% (8.98 mV)
+     - 1.24% / 1.28% (8.98 mV)
+   * - line and branch coverage, mutants (all, control)
+     - 99.8%, 99.5%; 93.3%, 85.0%
+     - 99.8%, 99.5%; 93.3%, 85.0%
+   * - DRC markers beyond the stock rules
+     - 0 (105,662 in stock rules)
+     - 0 (105,711 in stock rules)
+   * - placed cells, utilization, wire
+     - 107,145, 67.9%, 946,843 um
+     - 107,061, 67.9%, 946,431 um
+
+The whole of that ``make signoff`` (own checks with the routed clock reports and
+the long run, both hand-offs, both whole runs, the ECO's mutants, equivalence
+and path trace) took 61 minutes.
 
 Where the wire went
 -------------------
@@ -343,7 +506,10 @@ New nets carry 93.7% of the growth, and most of it lies on M6 (+9,244 um), M7
 on them hold 9,561 um, those with a load or slew buffer 5,283 um, and the 85 new
 nets that reach a scan input 3,931 um. The rerouted nets number 2,096, as in the
 sign-off run, and 112,291 nets kept their wiring exactly. The clock wire did not
-grow (-90 um). The next section traces the paths that these nets serve.
+grow (-90 um). On E8 the same comparison gives 919,353 um before and 946,431 um after the
+change (+27,078 um, +2.95%), with 1,539 grown signal nets and 122 um less
+clock wire than the frozen layout. The next section traces the paths that these
+nets serve.
 
 Paths through the grown nets
 ----------------------------
@@ -421,3 +587,11 @@ scan input: 11.0 ps from ``u_agg.steep_delay1``, 15.8 ps from
 flops of the change, and the rest between flops of the register port and of
 aggregation. These slacks already count the 8 ps hold uncertainty of the
 constraints.
+
+The same trace on E8 (``make signoff`` at commit c7a6abd) takes 1,539 nets
+(834 new, 276 with changed pins, 429 rerouted with the same pins), of which
+1,507 are timed and none has negative slack. The worst setup slack is 29.6 ps
+(``net30504``, again from ``u_agg.left_s_p2`` into a tile's ``g_left``) and
+the worst hold slack 10.8 ps (``eco_net29676``, from ``u_agg.steep_delay1`` to
+a scan input). The 32 nets without a constrained path all belong to the scan
+enable tree: the five tie cells and ``_070284_`` are gone.

@@ -197,6 +197,44 @@ applies, since ``runs/signoff.csv`` holds the recorded row, and passed as well:
    PASS  record       19 of 19 items passed, 0 s
    SIGNOFF PASS eboli_seam: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
+The bench of commit c7a6abd adds a register-domain reset after an even number
+of commits and resets of exactly four cycles (tb/README.rst). ``make signoff``
+at that commit ran the whole sign-off again on the same R7 (``final.def``
+a66915dbae41). It passed with the same figures (setup +18.5 ps, hold +5.3 ps,
+latency 324.3 ps, skew 23.0 ps, 139.6 mW, 1.28% drop, coverage 99.8% and 99.5%,
+mutants 93.3% and 85.0% with the same five survivors, 104,918 stock markers) and
+a throughput of 604.5 Mpixel/s:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1633 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS eboli_seam: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Routed clock skew
+-----------------
+
+Sign-off's ``clocks`` check reads latency and skew between the registers of
+timed paths. The target asks for 60 ps of skew over every flop and SRAM clock
+pin, which the project's own report measured only on the placed tree (P28,
+29.8 ps on the estimate that prices every clock wire as M5). ``make
+clock-routed`` runs the same report on R7's extracted wires. It fails::
+
+   clock     flops srams   min_ps  mean_ps   max_ps  skew_ps  max_late_ps skew_late_ps  verdict
+   clk       19368    37    238.8    330.9    342.5    103.7        359.7        108.9  fail
+        238.8 sram u_agg.g_tile[2].u_tile.u_mem_up.u_ram/clk
+        264.1 sram u_agg.g_tile[4].u_tile.u_mem_ur.u_ram/clk
+        288.8 sram u_agg.g_tile[6].u_tile.u_mem_ur.u_ram/clk
+     flops from 314.3 to 342.5 ps
+     srams from 238.8 to 340.1 ps
+   FAIL clock clk: skew 103.7 ps over 60
+
+Each of the three SRAMs hangs on its own buffer from the second level of the
+tree, through a long wire that the placed estimate read as about 100 ps slower
+than it routes. The other 34 SRAM clock pins lie within 45 ps of the latest
+flop. R7's scripts are frozen, so the miss stands in ``signoff/pending`` under
+``clock_routed``, and the ECO balances the three pins (runs/eco.rst, E8: 44.4 ps).
+
 Own checks on the final layout
 ------------------------------
 
@@ -218,9 +256,15 @@ Own checks on the final layout
      - a copy with the register behind ``out_valid`` fed from an undriven net
    * - ``make check-bump-sources``
      - ``signoff/bumps.toml`` equals the points of the routed DEF
-     - a copy of the file with the first VDD point moved by 0.72 um (run by
-       hand once, not in CI)
-   * - ``scripts/clock_report.tcl``
+     - a copy of the file with the first VDD point moved by 0.72 um
+       (``make check-bump-sources-bad``, in CI)
+   * - ``scripts/clock_report.tcl`` on the placed tree
      - ``clk`` flops and SRAM clock pins 332 to 362 ps, skew 29.8 ps (P28);
        ``reg_clk`` 117.2 to 118.5 ps
      - the trial trees of P1 and P3 (runs/runs.csv), over 380 ps
+   * - ``make clock-routed``, the same report on R7's extracted wires
+     - fails: ``clk`` flops 314.3 to 342.5 ps, SRAM clock pins from 238.8 ps,
+       skew 103.7 ps over every sink against 60 ps (C1); listed in
+       ``signoff/pending``
+     - itself fails on R7, and the target fails once the row is taken out of
+       ``signoff/pending``
