@@ -123,6 +123,7 @@ ci-function: $(ECO_DIR)/design.json
 		|| { cat $(CI_DIR)/eco_seam_cost.log; exit 1; }
 	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench --out $(CI_DIR)/eco-function -j 4
 	$(MAKE) --no-print-directory eco-mutants eco-mutants-bad
+	$(MAKE) --no-print-directory commit-order commit-order-bad
 
 ci-layout: count equiv check-floorplan check-floorplan-bad
 	$(MAKE) early
@@ -138,7 +139,7 @@ ci-routed: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds clock-routed check-bump-sou
 # every stage from a clean checkout, the whole sign-off run and the project's own checks
 .PHONY: signoff tall
 signoff: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds $(PNR_LOGS)/clock_report.log clock-routed check-floorplan \
-		check-bump-sources check-cells scan-sim xsim handoff check-handoff tall
+		check-bump-sources check-cells scan-sim xsim handoff check-handoff tall commit-order
 	signoff run signoff/$(TOP).toml -j 8
 	$(MAKE) --no-print-directory eco-mutants eco-mutants-bad
 	$(MAKE) --no-print-directory eco-signoff
@@ -147,6 +148,19 @@ signoff: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds $(PNR_LOGS)/clock_report.log 
 # two frames of one band at the largest height, too long for the sign-off bench
 tall:
 	sh tests/run_tall.sh build/tall
+
+# the states of the commit handshake that the core resets of the reg_reset run reach, and a run of the
+# commits case, which has no core reset and must fail
+.PHONY: commit-order commit-order-bad
+commit-order:
+	sh tests/run_commit_order.sh +test=reg_reset build/commit_order
+
+commit-order-bad:
+	mkdir -p build
+	status=0; sh tests/run_commit_order.sh +test=commits build/commit_order_bad > build/commit_order_bad.txt || status=$$?; \
+	cat build/commit_order_bad.txt; \
+	test $$status -eq 1 && grep -q '^FAIL no core reset met the commit handshake in state acknowledged_not_seen' \
+		build/commit_order_bad.txt
 
 # the supply sources with the first VDD point moved by 0.72 um, which the comparison must refuse
 .PHONY: check-bump-sources-bad

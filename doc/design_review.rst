@@ -163,4 +163,8 @@ Second review
      - A receiver acts on a request that is high while its own acknowledge is
        low, including one already high when its reset ends; the held payload
        makes a repeated capture harmless.
-     - ``test=reg_reset`` (a core reset right after the acknowledge)
+     - ``test=reg_reset``: two core resets right after the acknowledge, each
+       followed by a band on the new settings, then 24 commits that meet a
+       core reset in every order, including a request raised during the reset;
+       ``make commit-order`` shows that the resets reach each state of the
+       handshake. A receiver that acts only on a request rise fails the run
