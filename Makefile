@@ -131,8 +131,9 @@ ci-layout: count equiv check-floorplan check-floorplan-bad
 	$(MAKE) equiv-routed
 	$(MAKE) ci-routed
 	$(MAKE) eco-checks
+	$(MAKE) eco-equiv
 
-ci-routed: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds clock-routed check-bump-sources check-bump-sources-bad \
+ci-routed: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds clock-routed clock-routed-bad check-bump-sources check-bump-sources-bad \
 		check-cells check-cells-bad scan-sim scan-sim-bad xsim xsim-bad
 	signoff run signoff/$(TOP).toml --only $(CI_ROUTED) --out $(CI_DIR)/routed -j 4
 

@@ -14,7 +14,7 @@ ECO_SOURCES := $(sort $(wildcard rtl/*.sv model/*.py tb/*.sv tb/models/*.sv)) mo
 ECO_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
 
 .PHONY: eco eco-gds eco-checks eco-equiv eco-report eco-report-bad eco-constants eco-constants-bad eco-handoff \
-	eco-signoff clock-routed eco-clock-routed eco-layout-image
+	eco-signoff clock-routed clock-routed-bad eco-clock-routed eco-layout-image
 
 eco: $(ECO_PNR)/final.odb
 eco-gds: $(ECO_PNR)/final.gds
@@ -96,14 +96,20 @@ $(CLOCK_ROUTED_DIR)/clock_sinks.tsv: $(call stamped,scripts/clock_report.tcl) $(
 		> $(dir $@)clock_report.log 2>&1 || { tail -20 $(dir $@)clock_report.log; exit 1; }
 	cat $(dir $@)clock_report.txt
 
-clock-routed: $(CLOCK_ROUTED_DIR)/clock_sinks.tsv
-	@if grep -qx 'clock report: pass' $(CLOCK_ROUTED_DIR)/clock_report.txt; then \
-		echo "routed clock report: pass"; \
-	elif grep -q '^clock_routed ' signoff/pending; then \
-		echo "routed clock report: FAIL, listed in signoff/pending"; \
-	else \
-		echo "routed clock report: FAIL"; exit 1; \
-	fi
+CLOCK_PENDING = $(PYTHON) scripts/check_clock_pending.py --pending signoff/pending
+
+clock-routed: $(CLOCK_ROUTED_DIR)/clock_sinks.tsv $(call stamped,scripts/check_clock_pending.py)
+	$(CLOCK_PENDING) --report $(CLOCK_ROUTED_DIR)/clock_report.txt
+
+# the frozen layout's report with its skew 5 ps above the listed figure, which must be refused
+clock-routed-bad: $(CLOCK_ROUTED_DIR)/clock_sinks.tsv $(call stamped,scripts/check_clock_pending.py)
+	$(PYTHON) -c 'import re, sys; text = open(sys.argv[1]).read(); \
+		print(re.sub(r"^(FAIL clock clk: skew )([0-9.]+)", lambda m: m.group(1) + "%.1f" % (float(m.group(2)) + 5), text, 1, re.M), end="")' \
+		$(CLOCK_ROUTED_DIR)/clock_report.txt > $(CLOCK_ROUTED_DIR)/clock_report_bad.txt
+	status=0; $(CLOCK_PENDING) --report $(CLOCK_ROUTED_DIR)/clock_report_bad.txt > $(CLOCK_ROUTED_DIR)/clock_pending_bad.txt \
+		|| status=$$?; \
+	cat $(CLOCK_ROUTED_DIR)/clock_pending_bad.txt; \
+	test $$status -eq 1 && grep -q 'above the .* ps listed' $(CLOCK_ROUTED_DIR)/clock_pending_bad.txt
 
 $(ECO_CLOCK_ROUTED_DIR)/clock_sinks.tsv: $(call stamped,scripts/clock_report.tcl) $(PNR_COMMON) $(ECO_PNR)/final.odb
 	mkdir -p $(dir $@)
