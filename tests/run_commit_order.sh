@@ -1,7 +1,4 @@
 #!/bin/sh
-# Which states of the commit handshake the core resets of one bench run reach (tests/probe/commit_order.sv).
-# Usage: tests/run_commit_order.sh [bench plusargs, default +test=reg_reset] [output folder, default build/commit_order]
-# Exits with 1 unless the run passes and reaches every state in which a core reset can meet an open commit.
 set -e
 cd "$(dirname "$0")/.."
 args=${1:-+test=reg_reset}

@@ -1,6 +1,4 @@
 #!/bin/sh
-# Long run outside the sign-off bench runs: two frames of one band at 480 cell rows.
-# Usage: tests/run_tall.sh [output folder, default build/tall]
 set -e
 cd "$(dirname "$0")/.."
 out=${1:-build/tall}

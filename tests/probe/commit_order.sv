@@ -1,6 +1,3 @@
-// White-box probe of the commit handshake, built beside the bench as a second top module. It is not part of
-// the bench, which sees only the ports. At every core reset it records in which state of the handshake the
-// reset took effect, and at the end it lists the states reached. tests/run_commit_order.sh judges the list.
 module commit_order;
 
   int counts [string];
