@@ -6,8 +6,8 @@ eboli-seam integration notes
 supplies are the straps of its own M8 and M9 mesh, and it is timed at SS, TT and
 FF in functional mode. The views are written from the routed database by
 ``make handoff`` twice: at closure from ``build/pnr/`` (layout R7 of
-runs/routing.rst) and after the late change from ``build/pnr/eco/`` (E6 of
-runs/eco.rst). Figures marked H1 come from ``make handoff check-handoff`` on the
+runs/routing.rst) and after the late change from ``build/pnr/eco/`` (E8 of
+runs/eco.rst), which is the layout to integrate. Figures marked H1 come from ``make handoff check-handoff`` on the
 R7 database and from timing sessions on the views it wrote. The sign-off state of
 both layouts is given in the README.
 
@@ -358,6 +358,7 @@ What the views leave out
   tiles. Flat timing of the block inside a top was not run, so how far that
   margin moves with the top's own parasitics and clock is not known.
 * The ECO views (``build/handoff/eco/``) are built by ``make eco-handoff`` with the
-  same rules and checks. On E6 they passed ``check-handoff`` (13 of 13), with the
-  latest clock-to-output of ``clk`` at the least slew and load 595.3, 440.4 and
-  351.1 ps at SS, TT and FF. Their other figures are not given here.
+  same rules and checks. On E8, in ``make signoff`` at commit c7a6abd, they
+  passed ``check-handoff`` (13 of 13), with the latest clock-to-output of
+  ``clk`` at the least slew and load 594.9, 440.1 and 350.9 ps at SS, TT and
+  FF. Their other figures are not given here.

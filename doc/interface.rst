@@ -146,7 +146,7 @@ and markers are held while ``out_valid`` is high and ``out_ready`` low.
 A band is 256 x 8 Hc beats. Every input beat gives exactly one output beat, in
 the same order. After a band's last input beat the block takes no input until
 the band's last output beat is in the output buffer and the band's traceback has
-ended. The flush takes about 580 slots at D = 64, and the traceback ends at most
+ended. The flush takes 548 slots at D = 56, and the traceback ends at most
 2 Hc + 16 slots after the band's last cell row (976 slots at Hc = 480). The last
 band of a frame therefore leaves completely without further input.
 
@@ -290,8 +290,11 @@ Resets
 
 Each reset is asserted asynchronously at its pin, passes a two-flop
 synchronizer, and must be held low for at least four cycles of its clock. While a
-domain's synchronized reset is asserted, every clock gate of the domain is open
-and every register of the domain takes its reset value.
+domain's synchronized reset is asserted, every register of the domain takes its
+reset value. The slot-gated registers of ``census``, ``agg_array``,
+``disp_select``, ``warp_blend`` and ``seam_dp`` follow one cycle later, through
+each unit's registered copy of the reset, which also holds their clock gates
+open. They leave reset before the first slot.
 
 .. list-table::
    :header-rows: 1

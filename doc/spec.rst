@@ -13,7 +13,9 @@ ASAP7 with a 1.25 GHz core clock ``clk`` and a 200 MHz register clock
 The ports, registers and transfer rules are in the interface description
 (interface.rst). This document gives the function bit for bit, the pipeline
 that implements it, the memories, the floorplan and the clocking. The
-reference model in ``model/`` follows this document exactly.
+reference model in ``model/`` follows this document exactly, except for the
+gradient threshold, which only the patched copy of the late change has
+(``eco/grad_threshold.patch``).
 
 Parameters and notation
 -----------------------
@@ -25,7 +27,7 @@ Parameters and notation
      - Value
      - Meaning
    * - ``SEARCH_RANGE`` (D)
-     - 64 (32 to 80, steps of 8)
+     - 56 (32 to 80, steps of 8)
      - candidate disparities 0 to D-1
    * - W
      - 256
@@ -301,8 +303,9 @@ order) to the slot in which output beat k enters the buffer:
 * the census, aggregation and selection stages: ``LAT_CENSUS + LAT_MATCH``;
 * the warp's look-ahead of D/2 columns and its own stages: ``LAT_WARP``.
 
-LAT is fixed for a given D and stated by the RTL package (``eboli_pkg``); at
-D = 64 it is about 580 slots, 0.06% of a full-height band.
+LAT is fixed for a given D by the RTL package (``eboli_pkg``) and the warp's
+parameters. At D = 56 it is 548 slots (514 + 18 + 16), 0.06% of a full-height
+band.
 
 The first beat of the next band is accepted only after the flush has ended and
 the previous band's traceback has finished (at most 2 Hc + 16 slots after its
@@ -462,8 +465,8 @@ registers that advance only by slots. ``census``, ``agg_array``, ``disp_select``
 ``warp_blend`` and the slot registers of ``seam_dp`` therefore enter and leave
 reset one cycle after ``frame_ctrl``; their release still comes before the first
 slot, because ``in_ready`` rises at the earliest one cycle after the synchronized
-reset falls. A reset must be held low for at least four cycles of its clock. The crossings between the domains are the commit and the
-status handshakes, each a four-phase level request and acknowledge with its
+reset falls. A reset must be held low for at least four cycles of its clock.
+The crossings between the domains are the commit and the status handshakes, each a four-phase level request and acknowledge with its
 payload held stable while the request is high.
 
 Scan: every flop is on one of 16 chains (``scan_in[15:0]`` to
@@ -488,7 +491,7 @@ from then on: die 306.396 x 205.470 um (62,955 um2), core 302.400 x
 201.690 um. At D = 56 the 37
 macros take 24,930 um2 (34 of 16.72 x 42 um and 3 of 8.36 x 42 um) and the
 synthesized cells 12,871 um2, so the core needs 60,970 um2: 302.4 x 201.7 um,
-inside a die of 306.4 x 205.5 um (run P27 in runs/placement.rst). The macros take
+inside a die of 306.4 x 205.5 um (runs P27 and P28 in runs/placement.rst). The macros take
 41% of the core.
 
 Each fakeram has its 139 signal pins on one 42 um side on M4 and blocks M1 to
@@ -547,7 +550,7 @@ under a pad, into ``signoff/bumps.toml``.
 
 Free area for the late change is kept around the cells that take P2 in the
 tiles and around the census registers from which the gradient is computed, by
-padding those cells during placement. In P27 the free area there is 1.13 and
+padding those cells during placement. In P27 and P28 the free area there is 1.13 and
 1.37 times the average of the core.
 
 Clocking
@@ -561,7 +564,7 @@ its upper levels. The SRAM clock pins whose clock also feeds registers are taken
 off the tree builder and joined to the register tree afterwards, each through a
 buffer beside the tree net of the nearest arrival. The targets are at most 380 ps
 of insertion at the slow corner to every flop and SRAM clock pin and 60 ps of
-skew; the trial tree of P27 gives 332 to 362 ps and 29.8 ps
+skew; the trial tree of P28, on which R7 is routed, gives 332 to 362 ps and 29.8 ps
 (``scripts/clock_report.tcl``).
 
 The placed estimate prices every clock wire as M5, which reads the long wires

@@ -467,6 +467,13 @@ The whole of that ``make signoff`` (own checks with the routed clock reports and
 the long run, both hand-offs, both whole runs, the ECO's mutants, equivalence
 and path trace) took 61 minutes.
 
+``make signoff`` at commit e0f2c0b, whose bench checks both resets from their
+fourth cycle and meets the commit handshake with core resets in every order,
+ran the whole sign-off of E8 again on the same inputs. It passed with every
+figure of the table above unchanged (30 checks, the same five mutant survivors,
+105,711 stock markers), and the mutant run on the change's lines again caught
+33 of 44. The whole ``make signoff`` took 60 minutes.
+
 Where the wire went
 -------------------
 

@@ -300,6 +300,11 @@ repeated at D = 56.
 Open points
 -----------
 
+These were the open points at the end of placement. Hold repair, routing and
+the drop analysis came later (runs/routing.rst, runs/signoff.rst), and the
+specification now gives the clock gates' reset timing (doc/spec.rst, Clocks,
+resets and modes).
+
 * Hold is not repaired. After the tree it is -27.4 ps at SS on the pixel inputs,
   and the hold margin of the SRAM inputs is not reserved.
 * Setup after the tree is -11.8 ps before repair, on the broadcast of the left

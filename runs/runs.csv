@@ -1,51 +1,51 @@
-run,step,netlist,netlist_cells,registers,place_density,late_change_padding,utilization_pct,placed_cells,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc_markers,free_area_ratio,clock_insertion_ps,clock_skew_ps,result,note
-P1,placement and trial tree,scratch synthesis,96195,20953,0.60,,62.00,,-10.3,-10.3,,,,,381.6,51.5,fail,SRAM clocks one level above the nearest leaf through a buffer at the pin; insertion and skew read with the late derate
-P2,trial tree,scratch synthesis,96195,20953,0.60,,62.00,,,,,,,,378.7,52.3,pass,as P1 with insertion and skew read without derates (397.6 and 54.9 with them)
-P3,trial tree,scratch synthesis,96195,20953,0.60,,62.00,,,,,,,,386.8,56.0,fail,SRAM buffer halfway to the nearest driver one level above the leaves
-P4,placement and trial tree,scratch synthesis,96195,20953,0.60,,62.00,102043,10.9,0.0,,,,,368.9,42.7,pass,SRAM buffer tried on the nearest tree nets and the nets above them
-P5,placement and trial tree,scratch synthesis,96195,20953,0.60,,62.00,102043,10.9,0.0,,,,,368.9,42.7,pass,clean rerun of P4; every figure repeated
-P6,placement and trial tree,build/syn 0800c95da395,97283,21131,0.60,,61.99,,-47.4,-785.5,,,,,379.3,78.7,fail,SRAMs behind their own gates left on the tree builder came 45 to 65 ps late
-P7,trial tree,build/syn 0800c95da395,97283,21131,0.60,,61.99,,,,,,,,345.6,42.4,pass,P6 placement; gates that clock SRAMs alone move up the tree (9 of 13 moved)
-P8,placement,build/syn 0800c95da395,97283,21131,0.45,,61.99,,17.9,0.0,,,,,,,pass,density sweep from the P6 scan swap
-P9,placement,build/syn 0800c95da395,97283,21131,0.50,,61.99,,-6.6,-21.7,,,,,,,pass,density sweep from the P6 scan swap
-P10,placement,build/syn 0800c95da395,97283,21131,0.55,,61.99,,12.3,0.0,,,,,,,pass,density sweep from the P6 scan swap
-P11,placement,build/syn 0800c95da395,97283,21131,0.70,,61.99,,-29.3,-566.4,,,,,,,pass,density sweep from the P6 scan swap
-P12,placement and trial tree,build/syn 0800c95da395,97283,21131,0.55,1,61.99,,2.3,0.0,,,,0.90,383.2,47.6,fail,SRAM buffers at the pin loaded their tree nets and made flops late
-P13,placement,build/syn 0800c95da395,97283,21131,0.55,4,61.99,,-38.3,-644.1,,,,0.94,,,pass,padding sweep
-P14,placement,build/syn 0800c95da395,97283,21131,0.55,8,61.99,,12.5,0.0,,,,0.99,,,pass,padding sweep
-P15,placement,build/syn 0800c95da395,97283,21131,0.55,12,61.99,,11.2,0.0,,,,1.04,,,pass,padding sweep
-P16,placement,build/syn 0800c95da395,97283,21131,0.55,16,61.99,,-26.0,-119.9,,,,1.08,,,pass,padding sweep
-P17,placement,build/syn 0800c95da395,97283,21131,0.55,20,61.99,,-26.1,-118.3,,,,1.12,,,pass,padding sweep
-P18,placement and trial tree,build/syn 0800c95da395,97283,21131,0.55,24,61.99,,15.1,0.0,,,,1.15,392.4,65.1,fail,SRAM buffer beside the tree driver; two tile 2 SRAMs 46 and 52 ps late
-P19,trial tree,build/syn 0800c95da395,97283,21131,0.55,24,61.99,,,,,,,,360.5,33.2,pass,P18 placement; latest net that is not late plus delay buffers
-P20,placement and trial tree,build/syn 1c7b016c24cd,93824,21127,0.55,24,61.99,100574,-5.7,-5.7,,,,1.14,362.5,36.2,pass,final settings from an empty build/pnr; a rerun after the last script change gave the same figures
-P21,placement and trial tree,build/syn 09f7e1eb5388,85170,19178,0.55,24,62.03,,-16.8,-50.3,,,,1.14,351.3,41.9,fail,first run at D = 56 from an empty build/pnr; after the tree -147.2 ps on the gating check of u_frame.u_pixel_gate (in_valid) and -29.1 ps on tile gates (synchronized reset)
-P22,placement and trial tree,"build/syn, hash not kept",84836,19504,0.55,24,62.03,,18.4,0.0,,,,1.13,357.2,27.4,pass,registered gate enables and a local reset copy in each unit; matching cost counted in half words at the end of cycle B; after the tree -20.9 ps and every gating check met (worst +30.9 ps)
-P23,placement and trial tree,build/syn 4f78df96afbb,84836,19504,0.55,24,62.03,,18.3,0.0,,,,1.14,363.7,33.3,pass,cells beside the census gradient inputs padded as well; after the tree -15.4 ps; hold -12.2 ps
-P24,placement and trial tree,build/syn 4f78df96afbb,84836,19504,0.55,24,62.03,,18.3,0.0,,,,1.14,363.7,33.3,pass,rerun of P23 from global placement with the free area reported per unit (census 1.26 and aggregation 1.13); every figure repeated
-P25,placement and trial tree,build/syn 3cd68694cf43,84309,19504,0.55,24,62.03,91353,23.9,0.0,,,,1.16,354.6,30.4,fail,lane_odd on the slot clock of its loads; after the tree -39.7 ps on the gating check of g_tile[0] u_gate_ab (slot_b) and -10.2 ps on u_pixel_gate because the tree builder moved gates by up to 132 um and left their enables on long wires (600 ps slew at the pixel gate); check_floorplan failed on a chain through CKINVDCx16
-P26,trial tree,build/syn 3cd68694cf43,84309,19504,0.55,24,62.03,91353,23.9,0.0,,,,1.16,354.7,29.4,pass,P25 placement; repair_design after the tree; after the tree -8.4 ps and every gating check met (worst +46.9 ps); check_floorplan follows CKINV cells
-P27,placement and trial tree,build/syn 5a2f01d94c8a,84821,19504,0.55,24,61.98,91532,19.0,0.0,,,,1.13,362.0,29.8,pass,frame buffer head on the free clock; final settings from an empty build/pnr; repair_design after the tree added 3 buffers and resized 3 cells; after the tree -11.8 ps (TNS -121.1 ps) and hold -27.4 ps before repair; every gating check met (worst +39.9 ps)
-S1,synthesis,scratch synthesis,,,,,,,,,,,,,,,pass,stand-in modules for the seven units not yet written; flow bring-up only
-S2,synthesis,scratch synthesis dea67f092201,96125,21131,,,,,-66,,,,,,,,fail,D = 64; estimated slack with the default clock tree depth in the estimate; worst path from the core reset synchronizer to out_valid
-S3,synthesis,scratch synthesis 961872649dfe,96946,21131,,,,,20,,,,,,,,pass,as S2 with the tree depth left out of the estimate
-S4,synthesis and equivalence,build/syn,97283,21131,,,,,19,,,,,,,,pass,D = 64; equivalence proved in 53 s with the resets held; no answer in 17.6 min without a reset
-S5,synthesis and equivalence,scratch synthesis 1c7b016c24cd,93824,21127,,,,,16,,,,,,,,pass,D = 64; proved in 63 s with six reset rounds; a copy with the inverter at out_data[3] made a buffer is not equal (6.3 min); one with an AND2 made OR2 got no answer in 60 min
-S6,synthesis and equivalence,build/syn 5a2f01d94c8a,84784,19504,,,,,19,,,,,,,,pass,D = 56; 37 macros and 50 clock gates; proved in 50 s; constraint checks pass on the placed layout
-R1,routing,build/syn 1c7b016c24cd,93824,21127,,,68.0,116525,13.5,0.0,6.5,0,1,,,,fail,P20 tree; adjustments 0.3 0.3 0.25 0.2 0.1 0.2 and a full second global route; 11120 and 3175 hold buffers behind the tree and on the global routes; no overflow; one marker between the delay macros 48 nm apart; extracted hold 23.8 ps at SS and 6.5 ps at FF; sign-off electrical and routing pass and slack fails on shift-mode hold from rst_n reg_rst_n scan_in[3] and scan_in[6] (worst -6.5 ps)
-R2,routing,build/syn 3cd68694cf43,84309,19504,,,68.3,107149,20.8,0.0,8.1,0,1,,,,pass,P26 tree; adjustments 0.3 0.3 0.25 0.2 0 0.2 and a full second global route; 11435 and 2931 hold buffers; no overflow; one marker between the delay macros; extracted hold 19.1 ps at SS and 8.1 ps at FF; no sign-off run
-R3,routing,build/syn 3cd68694cf43,84309,19504,,,68.3,107071,15.8,0.0,8.3,,,,,,pass,as R2 with the shift-mode hold exceptions lifted in the flow; 11448 and 3005 hold buffers; extracted hold 22.5 ps at SS and 8.3 ps at FF; wire 898650 um; no sign-off run
-R4,routing,build/syn 5a2f01d94c8a,84821,19504,,,68.1,106517,15.6,0.0,4.3,4,1,,,,fail,P27 tree with the settings of R3; the second global route ended 4 edges over the adjusted capacity and was accepted by the router; one marker between a net and a delay macro; extracted hold 15.9 ps at SS and 4.3 ps at FF
-R5,routing,build/syn 5a2f01d94c8a,84821,19504,,,68.1,106478,15.9,0.0,3.7,0,1,,,,fail,P27 tree; adjustments 0.3 0.3 0.2 0.1 0 0.1 and the repair in an incremental global route; no gcell over capacity; 10852 and 2955 hold buffers; detailed routing 30 s on four threads with one marker (M4 spacing of net _019505_ to u_delay_even at the abutting delay macros); wire 917690 um; extracted hold 18.2 ps at SS and 3.7 ps at FF; GDS with 698170 of 698170 instances; sign-off slack (setup 19.7 ps and hold 6.1 ps) and electrical pass and routing fails on that marker
-R6,routing,build/syn 5a2f01d94c8a,84821,19504,,,68.1,106478,15.9,0.0,3.7,0,,,,,pass,R5 with the router's crosstalk buffering switched off explicitly; cells and slacks and wires the same as R5 through detailed routing
-P28,placement and trial tree,build/syn 5a2f01d94c8a,84821,19504,0.55,24,61.98,,21.7,0.0,,,,1.13,362.0,29.8,pass,pixel-delay pair 0.5 um apart (MACRO_STACK_GAP); make route gds from an empty build/pnr
-R7,routing,build/syn 5a2f01d94c8a,84821,19504,,,,,15.1,0.0,4.8,0,0,,,,pass,P28 tree with the settings of R5; detailed routing 0 violations; wire 920273 um; extracted hold 19.5 ps at SS and 4.8 ps at FF; memory-input hold 10.7 ps; GDS with 697476 of 697476 instances
-E1,ECO netlist on routed database,build/eco/syn,84943,19563,,,,,,,,,,,,,fail,plain synthesized netlist given to the router's netlist update: all 19504 scan flops turned back into plain flops and the chains dropped; not carried on
-E2,ECO through extraction,build/eco/syn,84943,19563,,,,,9.5,0.0,5.0,,,,,,fail,scan netlist with the routed chains; setup and hold repair over the whole block on global routes resized 6071 cells (3399 to another threshold); extracted hold 5.0 ps at FF; wire 940949 um
-E3,ECO through extraction,build/eco/syn,84943,19563,,,,,14.0,0.0,5.6,,,,,,fail,untouched cells held during repair: 712 resized and 546 buffers on the change's nets; extracted hold 5.6 ps at FF; wire 945726 um; sign-off electrical failed on 10 input ports with new loads beside the port buffer
-E4,ECO through sign-off,build/eco/syn,84943,19563,,,,107181,14.4,0.0,5.0,,0,,,,fail,E3 with the port loads moved behind the buffers; 0 router violations; extracted hold 5.0 ps at FF; wire 945764 um; 1009 cells added 87 removed 84 resized 189 moved; whole sign-off failed clocks only: 97.3 ps clock slew at six pins of u_agg.p2 hung on a leaf 151 um away; skew 48.9 ps
-E5,ECO through sign-off,build/eco/syn,84943,19563,,,,107211,14.6,0.0,5.1,0,0,,,,fail,E4 with every touched flop on the nearest leaf of its clock branch (14 moved); 0 router violations; extracted hold 5.1 ps at FF; memory-input hold 10.4 ps; wire 945188 um; 1045 cells added 93 removed 84 resized 183 moved; outline pins and memories unchanged; whole sign-off failed clocks only: 91.2 ps clock slew at the same six pins, the cycle-A leaves lying 90 to 150 um from the registers; skew 46.6 ps
-E6,ECO through sign-off,build/eco/syn,84943,19563,,,,107145,13.9,0.0,5.3,0,0,,,,pass,E5 with every touched flop moved among its leaf's flops; P2 registers 3 to 25 um from their leaf buffers; 0 router violations; extracted hold 5.3 ps at FF; memory-input hold 10.4 ps; wire 947787 um; 980 cells added 94 removed 84 resized 203 moved; outline pins and memories unchanged; netlist equivalent to the patched RTL; whole sign-off passed (29 checks): setup 17.0 ps hold 5.3 ps skew 23.3 ps clock slew 34.4 ps; power 139.8 mW; IR drop 1.28%; signal wire +2.99% of which 93.7% on new nets
-C1,routed clock report,build/syn 5a2f01d94c8a,84821,19504,,,,,,,,,,,342.5,103.7,fail,R7 final.odb on extracted wires (make clock-routed); flops 314.3 to 342.5 ps; memory clock pins of g_tile[2] u_mem_up g_tile[4] u_mem_ur and g_tile[6] u_mem_ur at 238.8 264.1 and 288.8 ps behind their own buffers from the second tree level; the placed estimate of P28 had read them late; listed in signoff/pending
-E7,ECO through extraction,build/eco/syn,84943,19563,,,,107073,14.8,0.0,5.0,0,0,,343.3,104.0,fail,E6 with the five tied inputs of the netlist update folded into smaller cells and 24 unread cells removed (_137983_ and the 16 scan_out stub buffers among them); check_constants passes; memory-input hold 10.3 ps; wire 946344 um; skew over every sink 104.0 ps on extracted wires
-E8,ECO through sign-off,build/eco/syn,84943,19563,,,,107061,14.7,0.0,5.0,0,0,,343.1,44.4,pass,E7 with two buffers at one memory clock pin and one at each of two more; memory clock pins 298.7 to 341.4 ps against flops 314.9 to 343.1 ps; memory-input hold 10.2 ps; wire 946431 um; 908 cells added 106 removed 80 resized 5 changed 211 moved; outline pins and memories unchanged; netlist equivalent to the patched RTL; whole sign-off passed (30 checks): setup 17.9 ps hold 5.3 ps skew 23.3 ps clock slew 34.4 ps; power 139.8 mW; IR drop 1.28%; 105711 stock DRC markers and none beyond
+run,step,netlist,netlist_cells,registers,place_density,late_change_padding,utilization_pct,design_area_um2,placed_cells,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc_markers,free_area_ratio,clock_insertion_ps,clock_skew_ps,result,note
+P1,placement and trial tree,scratch synthesis,96195,20953,0.60,,62.00,,,-10.3,-10.3,,,,,381.6,51.5,fail,SRAM clocks one level above the nearest leaf through a buffer at the pin; insertion and skew read with the late derate
+P2,trial tree,scratch synthesis,96195,20953,0.60,,62.00,,,,,,,,,378.7,52.3,pass,as P1 with insertion and skew read without derates (397.6 and 54.9 with them)
+P3,trial tree,scratch synthesis,96195,20953,0.60,,62.00,,,,,,,,,386.8,56.0,fail,SRAM buffer halfway to the nearest driver one level above the leaves
+P4,placement and trial tree,scratch synthesis,96195,20953,0.60,,62.00,,102043,10.9,0.0,,,,,368.9,42.7,pass,SRAM buffer tried on the nearest tree nets and the nets above them
+P5,placement and trial tree,scratch synthesis,96195,20953,0.60,,62.00,,102043,10.9,0.0,,,,,368.9,42.7,pass,clean rerun of P4; every figure repeated
+P6,placement and trial tree,build/syn 0800c95da395,97283,21131,0.60,,61.99,,,-47.4,-785.5,,,,,379.3,78.7,fail,SRAMs behind their own gates left on the tree builder came 45 to 65 ps late
+P7,trial tree,build/syn 0800c95da395,97283,21131,0.60,,61.99,,,,,,,,,345.6,42.4,pass,P6 placement; gates that clock SRAMs alone move up the tree (9 of 13 moved)
+P8,placement,build/syn 0800c95da395,97283,21131,0.45,,61.99,,,17.9,0.0,,,,,,,pass,density sweep from the P6 scan swap
+P9,placement,build/syn 0800c95da395,97283,21131,0.50,,61.99,,,-6.6,-21.7,,,,,,,pass,density sweep from the P6 scan swap
+P10,placement,build/syn 0800c95da395,97283,21131,0.55,,61.99,,,12.3,0.0,,,,,,,pass,density sweep from the P6 scan swap
+P11,placement,build/syn 0800c95da395,97283,21131,0.70,,61.99,,,-29.3,-566.4,,,,,,,pass,density sweep from the P6 scan swap
+P12,placement and trial tree,build/syn 0800c95da395,97283,21131,0.55,1,61.99,,,2.3,0.0,,,,0.90,383.2,47.6,fail,SRAM buffers at the pin loaded their tree nets and made flops late
+P13,placement,build/syn 0800c95da395,97283,21131,0.55,4,61.99,,,-38.3,-644.1,,,,0.94,,,pass,padding sweep
+P14,placement,build/syn 0800c95da395,97283,21131,0.55,8,61.99,,,12.5,0.0,,,,0.99,,,pass,padding sweep
+P15,placement,build/syn 0800c95da395,97283,21131,0.55,12,61.99,,,11.2,0.0,,,,1.04,,,pass,padding sweep
+P16,placement,build/syn 0800c95da395,97283,21131,0.55,16,61.99,,,-26.0,-119.9,,,,1.08,,,pass,padding sweep
+P17,placement,build/syn 0800c95da395,97283,21131,0.55,20,61.99,,,-26.1,-118.3,,,,1.12,,,pass,padding sweep
+P18,placement and trial tree,build/syn 0800c95da395,97283,21131,0.55,24,61.99,,,15.1,0.0,,,,1.15,392.4,65.1,fail,SRAM buffer beside the tree driver; two tile 2 SRAMs 46 and 52 ps late
+P19,trial tree,build/syn 0800c95da395,97283,21131,0.55,24,61.99,,,,,,,,,360.5,33.2,pass,P18 placement; latest net that is not late plus delay buffers
+P20,placement and trial tree,build/syn 1c7b016c24cd,93824,21127,0.55,24,61.99,,100574,-5.7,-5.7,,,,1.14,362.5,36.2,pass,final settings from an empty build/pnr; a rerun after the last script change gave the same figures
+P21,placement and trial tree,build/syn 09f7e1eb5388,85170,19178,0.55,24,62.03,,,-16.8,-50.3,,,,1.14,351.3,41.9,fail,first run at D = 56 from an empty build/pnr; after the tree -147.2 ps on the gating check of u_frame.u_pixel_gate (in_valid) and -29.1 ps on tile gates (synchronized reset)
+P22,placement and trial tree,"build/syn, hash not kept",84836,19504,0.55,24,62.03,,,18.4,0.0,,,,1.13,357.2,27.4,pass,registered gate enables and a local reset copy in each unit; matching cost counted in half words at the end of cycle B; after the tree -20.9 ps and every gating check met (worst +30.9 ps)
+P23,placement and trial tree,build/syn 4f78df96afbb,84836,19504,0.55,24,62.03,,,18.3,0.0,,,,1.14,363.7,33.3,pass,cells beside the census gradient inputs padded as well; after the tree -15.4 ps; hold -12.2 ps
+P24,placement and trial tree,build/syn 4f78df96afbb,84836,19504,0.55,24,62.03,,,18.3,0.0,,,,1.14,363.7,33.3,pass,rerun of P23 from global placement with the free area reported per unit (census 1.26 and aggregation 1.13); every figure repeated
+P25,placement and trial tree,build/syn 3cd68694cf43,84309,19504,0.55,24,62.03,,91353,23.9,0.0,,,,1.16,354.6,30.4,fail,lane_odd on the slot clock of its loads; after the tree -39.7 ps on the gating check of g_tile[0] u_gate_ab (slot_b) and -10.2 ps on u_pixel_gate because the tree builder moved gates by up to 132 um and left their enables on long wires (600 ps slew at the pixel gate); check_floorplan failed on a chain through CKINVDCx16
+P26,trial tree,build/syn 3cd68694cf43,84309,19504,0.55,24,62.03,,91353,23.9,0.0,,,,1.16,354.7,29.4,pass,P25 placement; repair_design after the tree; after the tree -8.4 ps and every gating check met (worst +46.9 ps); check_floorplan follows CKINV cells
+P27,placement and trial tree,build/syn 5a2f01d94c8a,84821,19504,0.55,24,61.98,,91532,19.0,0.0,,,,1.13,362.0,29.8,pass,frame buffer head on the free clock; final settings from an empty build/pnr; repair_design after the tree added 3 buffers and resized 3 cells; after the tree -11.8 ps (TNS -121.1 ps) and hold -27.4 ps before repair; every gating check met (worst +39.9 ps)
+S1,synthesis,scratch synthesis,,,,,,,,,,,,,,,,pass,stand-in modules for the seven units not yet written; flow bring-up only
+S2,synthesis,scratch synthesis dea67f092201,96125,21131,,,,,,-66,,,,,,,,fail,D = 64; estimated slack with the default clock tree depth in the estimate; worst path from the core reset synchronizer to out_valid
+S3,synthesis,scratch synthesis 961872649dfe,96946,21131,,,,,,20,,,,,,,,pass,as S2 with the tree depth left out of the estimate
+S4,synthesis and equivalence,build/syn,97283,21131,,,,,,19,,,,,,,,pass,D = 64; equivalence proved in 53 s with the resets held; no answer in 17.6 min without a reset
+S5,synthesis and equivalence,scratch synthesis 1c7b016c24cd,93824,21127,,,,,,16,,,,,,,,pass,D = 64; proved in 63 s with six reset rounds; a copy with the inverter at out_data[3] made a buffer is not equal (6.3 min); one with an AND2 made OR2 got no answer in 60 min
+S6,synthesis and equivalence,build/syn 5a2f01d94c8a,84784,19504,,,,37800,,19,,,,,,,,pass,D = 56; 37 macros and 50 clock gates; proved in 50 s; constraint checks pass on the placed layout
+R1,routing,build/syn 1c7b016c24cd,93824,21127,,,68.0,,116525,13.5,0.0,6.5,0,1,,,,fail,P20 tree; adjustments 0.3 0.3 0.25 0.2 0.1 0.2 and a full second global route; 11120 and 3175 hold buffers behind the tree and on the global routes; no overflow; one marker between the delay macros 48 nm apart; extracted hold 23.8 ps at SS and 6.5 ps at FF; sign-off electrical and routing pass and slack fails on shift-mode hold from rst_n reg_rst_n scan_in[3] and scan_in[6] (worst -6.5 ps)
+R2,routing,build/syn 3cd68694cf43,84309,19504,,,68.3,,107149,20.8,0.0,8.1,0,1,,,,pass,P26 tree; adjustments 0.3 0.3 0.25 0.2 0 0.2 and a full second global route; 11435 and 2931 hold buffers; no overflow; one marker between the delay macros; extracted hold 19.1 ps at SS and 8.1 ps at FF; no sign-off run
+R3,routing,build/syn 3cd68694cf43,84309,19504,,,68.3,,107071,15.8,0.0,8.3,,,,,,pass,as R2 with the shift-mode hold exceptions lifted in the flow; 11448 and 3005 hold buffers; extracted hold 22.5 ps at SS and 8.3 ps at FF; wire 898650 um; no sign-off run
+R4,routing,build/syn 5a2f01d94c8a,84821,19504,,,68.1,,106517,15.6,0.0,4.3,4,1,,,,fail,P27 tree with the settings of R3; the second global route ended 4 edges over the adjusted capacity and was accepted by the router; one marker between a net and a delay macro; extracted hold 15.9 ps at SS and 4.3 ps at FF
+R5,routing,build/syn 5a2f01d94c8a,84821,19504,,,68.1,,106478,15.9,0.0,3.7,0,1,,,,fail,P27 tree; adjustments 0.3 0.3 0.2 0.1 0 0.1 and the repair in an incremental global route; no gcell over capacity; 10852 and 2955 hold buffers; detailed routing 30 s on four threads with one marker (M4 spacing of net _019505_ to u_delay_even at the abutting delay macros); wire 917690 um; extracted hold 18.2 ps at SS and 3.7 ps at FF; GDS with 698170 of 698170 instances; sign-off slack (setup 19.7 ps and hold 6.1 ps) and electrical pass and routing fails on that marker
+R6,routing,build/syn 5a2f01d94c8a,84821,19504,,,68.1,,106478,15.9,0.0,3.7,0,,,,,pass,R5 with the router's crosstalk buffering switched off explicitly; cells and slacks and wires the same as R5 through detailed routing
+P28,placement and trial tree,build/syn 5a2f01d94c8a,84821,19504,0.55,24,61.98,39968,,21.7,0.0,,,,1.13,362.0,29.8,pass,pixel-delay pair 0.5 um apart (MACRO_STACK_GAP); make route gds from an empty build/pnr
+R7,routing,build/syn 5a2f01d94c8a,84821,19504,,,,41309,,15.1,0.0,4.8,0,0,,,,pass,P28 tree with the settings of R5; detailed routing 0 violations; wire 920273 um; extracted hold 19.5 ps at SS and 4.8 ps at FF; memory-input hold 10.7 ps; GDS with 697476 of 697476 instances
+E1,ECO netlist on routed database,build/eco/syn,84943,19563,,,,,,,,,,,,,,fail,plain synthesized netlist given to the router's netlist update: all 19504 scan flops turned back into plain flops and the chains dropped; not carried on
+E2,ECO through extraction,build/eco/syn,84943,19563,,,,,,9.5,0.0,5.0,,,,,,fail,scan netlist with the routed chains; setup and hold repair over the whole block on global routes resized 6071 cells (3399 to another threshold); extracted hold 5.0 ps at FF; wire 940949 um
+E3,ECO through extraction,build/eco/syn,84943,19563,,,,,,14.0,0.0,5.6,,,,,,fail,untouched cells held during repair: 712 resized and 546 buffers on the change's nets; extracted hold 5.6 ps at FF; wire 945726 um; sign-off electrical failed on 10 input ports with new loads beside the port buffer
+E4,ECO through sign-off,build/eco/syn,84943,19563,,,,,107181,14.4,0.0,5.0,,0,,,,fail,E3 with the port loads moved behind the buffers; 0 router violations; extracted hold 5.0 ps at FF; wire 945764 um; 1009 cells added 87 removed 84 resized 189 moved; whole sign-off failed clocks only: 97.3 ps clock slew at six pins of u_agg.p2 hung on a leaf 151 um away; skew 48.9 ps
+E5,ECO through sign-off,build/eco/syn,84943,19563,,,,,107211,14.6,0.0,5.1,0,0,,,,fail,E4 with every touched flop on the nearest leaf of its clock branch (14 moved); 0 router violations; extracted hold 5.1 ps at FF; memory-input hold 10.4 ps; wire 945188 um; 1045 cells added 93 removed 84 resized 183 moved; outline pins and memories unchanged; whole sign-off failed clocks only: 91.2 ps clock slew at the same six pins, the cycle-A leaves lying 90 to 150 um from the registers; skew 46.6 ps
+E6,ECO through sign-off,build/eco/syn,84943,19563,,,,,107145,13.9,0.0,5.3,0,0,,,,pass,E5 with every touched flop moved among its leaf's flops; P2 registers 3 to 25 um from their leaf buffers; 0 router violations; extracted hold 5.3 ps at FF; memory-input hold 10.4 ps; wire 947787 um; 980 cells added 94 removed 84 resized 203 moved; outline pins and memories unchanged; netlist equivalent to the patched RTL; whole sign-off passed (29 checks): setup 17.0 ps hold 5.3 ps skew 23.3 ps clock slew 34.4 ps; power 139.8 mW; IR drop 1.28%; signal wire +2.99% of which 93.7% on new nets
+C1,routed clock report,build/syn 5a2f01d94c8a,84821,19504,,,,,,,,,,,,342.5,103.7,fail,R7 final.odb on extracted wires (make clock-routed); flops 314.3 to 342.5 ps; memory clock pins of g_tile[2] u_mem_up g_tile[4] u_mem_ur and g_tile[6] u_mem_ur at 238.8 264.1 and 288.8 ps behind their own buffers from the second tree level; the placed estimate of P28 had read them late; listed in signoff/pending
+E7,ECO through extraction,build/eco/syn,84943,19563,,,,,107073,14.8,0.0,5.0,0,0,,343.3,104.0,fail,E6 with the five tied inputs of the netlist update folded into smaller cells and 24 unread cells removed (_137983_ and the 16 scan_out stub buffers among them); check_constants passes; memory-input hold 10.3 ps; wire 946344 um; skew over every sink 104.0 ps on extracted wires
+E8,ECO through sign-off,build/eco/syn,84943,19563,,,,41399,107061,14.7,0.0,5.0,0,0,,343.1,44.4,pass,E7 with two buffers at one memory clock pin and one at each of two more; memory clock pins 298.7 to 341.4 ps against flops 314.9 to 343.1 ps; memory-input hold 10.2 ps; wire 946431 um; 908 cells added 106 removed 80 resized 5 changed 211 moved; outline pins and memories unchanged; netlist equivalent to the patched RTL; whole sign-off passed (30 checks): setup 17.9 ps hold 5.3 ps skew 23.3 ps clock slew 34.4 ps; power 139.8 mW; IR drop 1.28%; 105711 stock DRC markers and none beyond

@@ -39,7 +39,7 @@ with both modes, all three corners and eight jobs. It took 47 minutes.
    * - die and core
      - 62,955 and 60,991 um2
    * - placed cells
-     - 106,259 (84,286 logic cells)
+     - 106,259 standard cells besides fill, taps and decaps, and 37 macros
    * - wire length
      - 919,353 um, M2 to M7
    * - router violations
@@ -211,6 +211,45 @@ a throughput of 604.5 Mpixel/s:
    PASS  record       19 of 19 items passed, 0 s
    SIGNOFF PASS eboli_seam: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
+The bench of commit e0f2c0b checks both resets from their fourth cycle and ends
+the ``reg_reset`` run with 24 commits that meet a core reset in every order
+(tb/README.rst). ``make signoff`` at that commit ran the whole sign-off again on
+the same inputs (``final.def`` a66915dbae41, ``final.gds`` b13081d6cdde,
+netlist 5a2f01d94c8a). It passed with every recorded figure unchanged, the same
+five mutant survivors (19, 21, 95, 98 and 99) and 104,918 stock markers. Only
+the bench's simulation time moved (5.1 s against 6.1 s):
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 64 s
+   PASS  mutants      2 of 2 items passed, 1608 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS eboli_seam: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``make commit-order`` ran in the same ``make signoff``. The 27 core resets of
+the ``reg_reset`` run met the commit handshake in these states:
+
+.. list-table::
+   :header-rows: 1
+
+   * - State of the handshake when the core reset acts
+     - Resets
+   * - request raised while the core is in reset (counted below as well,
+       under no commit open)
+     - 1
+   * - request high, not yet taken by the core
+     - 1
+   * - core acknowledge high, not yet seen on ``reg_clk``
+     - 4
+   * - acknowledge seen, request still high
+     - 6
+   * - request low, acknowledge still high
+     - 3
+   * - request low, acknowledge low, register side still seeing it high
+     - 9
+   * - no commit open
+     - 4
+
 Routed clock skew
 -----------------
 
@@ -266,5 +305,11 @@ Own checks on the final layout
      - fails: ``clk`` flops 314.3 to 342.5 ps, SRAM clock pins from 238.8 ps,
        skew 103.7 ps over every sink against 60 ps (C1); listed in
        ``signoff/pending``
-     - itself fails on R7, and the target fails once the row is taken out of
-       ``signoff/pending``
+     - itself fails on R7. ``scripts/check_clock_pending.py`` passes it only up
+       to the skew that the row lists, and refuses R7's report with the skew
+       raised by 5 ps (``make clock-routed-bad``, in CI)
+   * - ``make commit-order`` (tests/run_commit_order.sh)
+     - the ``reg_reset`` run passes, and its core resets meet the commit
+       handshake in each of the five states (table above)
+     - the ``commits`` run, which has no core reset (``make
+       commit-order-bad``, in CI)
