@@ -474,6 +474,12 @@ figure of the table above unchanged (30 checks, the same five mutant survivors,
 105,711 stock markers), and the mutant run on the change's lines again caught
 33 of 44. The whole ``make signoff`` took 60 minutes.
 
+After it, ``signoff run signoff/eboli_seam_eco.toml --record -j 8`` ran whole on
+the same E8 and passed in 29 minutes (29 checks; ``record`` does not apply to a
+recording run). It wrote E8's figures into ``runs/signoff.csv`` in place of
+E6's: setup +17.9 ps, hold +5.3 ps, 139.8 mW, cell area 16,200.4 um2 and
+946,431 um of wire.
+
 Where the wire went
 -------------------
 

@@ -20,16 +20,16 @@ eboli_seam_eco,bench_cycles,68424
 eboli_seam_eco,bench_mpixels_per_s,604.5
 eboli_seam_eco,bench_traffic_end_ns,54320.4
 eboli_seam_eco,bench_traffic_start_ns,114.8
-eboli_seam_eco,cell_area_um2,16209.3
+eboli_seam_eco,cell_area_um2,16200.4
 eboli_seam_eco,core_area_um2,60991.1
 eboli_seam_eco,die_area_um2,62955.2
 eboli_seam_eco,excepted_endpoints,340
 eboli_seam_eco,exceptions,14
-eboli_seam_eco,hold_slack_ns,0.005276
+eboli_seam_eco,hold_slack_ns,0.005345
 eboli_seam_eco,max_delays_ns,0.8
 eboli_seam_eco,period_ns,0.8
-eboli_seam_eco,power_mw,139.77
-eboli_seam_eco,setup_slack_ns,0.017031
+eboli_seam_eco,power_mw,139.781
+eboli_seam_eco,setup_slack_ns,0.017911
 eboli_seam_eco,synth_cells,84906
 eboli_seam_eco,timed_endpoints,83562
-eboli_seam_eco,wire_length_um,946843
+eboli_seam_eco,wire_length_um,946431
