@@ -25,27 +25,9 @@ foreach inst [[block] getInsts] {
   }
 }
 
-# core of the target utilization, 3:2 wide, on the site and row grid
-foreach lib [[ord::get_db] getLibs] {
-  set site [$lib findSite $::env(PLACE_SITE)]
-  if {$site ne "NULL"} break
-}
-set site_width [um [$site getWidth]]
-set row_height [um [$site getHeight]]
-set core_area [expr {($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
-set core_width [expr {sqrt($core_area / $::env(CORE_ASPECT_RATIO))}]
-set core_height [expr {$core_width * $::env(CORE_ASPECT_RATIO)}]
-set sites [expr {round($core_width / $site_width)}]
-set rows [expr {round($core_height / $row_height)}]
-
-# margin for the pins, in whole rows and sites
-set margin_x [expr {round($::env(CORE_MARGIN) / $site_width) * $site_width}]
-set margin_y [expr {round($::env(CORE_MARGIN) / $row_height) * $row_height}]
-set core_x1 [expr {$margin_x + $sites * $site_width}]
-set core_y1 [expr {$margin_y + $rows * $row_height}]
-initialize_floorplan -site $::env(PLACE_SITE) \
-  -die_area [list 0 0 [expr {$core_x1 + $margin_x}] [expr {$core_y1 + $margin_y}]] \
-  -core_area [list $margin_x $margin_y $core_x1 $core_y1]
+# The outline is the SoC floorplan's since RTL freeze, so the synthesized area only sets the
+# starting utilization.
+initialize_floorplan -site $::env(PLACE_SITE) -die_area $::env(DIE_AREA) -core_area $::env(CORE_AREA)
 source $platform/openRoad/make_tracks.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

@@ -21,9 +21,8 @@ $(PNR_DIR)/%: export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx
 
 # floorplan
 $(PNR_DIR)/%: export PLACE_SITE := asap7sc7p5t
-$(PNR_DIR)/%: export CORE_UTILIZATION := 62
-$(PNR_DIR)/%: export CORE_ASPECT_RATIO := 0.6667
-$(PNR_DIR)/%: export CORE_MARGIN := 2
+$(PNR_DIR)/%: export DIE_AREA := 0 0 306.396 205.470
+$(PNR_DIR)/%: export CORE_AREA := 1.998 1.890 304.398 203.580
 $(PNR_DIR)/%: export MIN_ROUTING_LAYER := M2
 $(PNR_DIR)/%: export MIN_CLK_ROUTING_LAYER := M4
 $(PNR_DIR)/%: export MAX_ROUTING_LAYER := M7

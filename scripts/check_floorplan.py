@@ -7,6 +7,8 @@ import re
 import sys
 from collections import defaultdict
 
+DIE_AREA = (0.0, 0.0, 306.396, 205.470)
+CORE_AREA = (1.998, 1.890, 304.398, 203.580)
 UTILIZATION_PCT = 62.0
 UTILIZATION_BAND = 2.0
 ASPECT = 1.5
@@ -281,8 +283,17 @@ def check(args):
         figures["utilization_pct"] = f"{utilization:.2f}"
         if abs(utilization - UTILIZATION_PCT) > UTILIZATION_BAND:
             failures.add("utilization", f"{utilization:.1f}% of the core at the synthesized area, the plan is {UTILIZATION_PCT}%")
-    if settings.get("CORE_UTILIZATION") != f"{UTILIZATION_PCT:g}":
-        failures.add("settings", f"CORE_UTILIZATION is {settings.get('CORE_UTILIZATION')}, not {UTILIZATION_PCT:g}")
+    for name, frozen in (("DIE_AREA", DIE_AREA), ("CORE_AREA", CORE_AREA)):
+        try:
+            setting = tuple(float(value) for value in settings.get(name, "").split())
+        except ValueError:
+            setting = ()
+        if len(setting) != 4 or any(abs(a - b) > 0.0005 for a, b in zip(setting, frozen)):
+            failures.add("settings", f"{name} is {settings.get(name)}, the frozen outline is {' '.join(f'{v:g}' for v in frozen)}")
+    if any(abs(a - b) > 0.0005 for a, b in zip(die, DIE_AREA)):
+        failures.add("outline", f"die is {' '.join(f'{v:g}' for v in die)}, the frozen outline is {' '.join(f'{v:g}' for v in DIE_AREA)}")
+    if any(abs(a - b) > 0.0005 for a, b in zip(core, CORE_AREA)):
+        failures.add("outline", f"rows span {' '.join(f'{v:.3f}' for v in core)}, the frozen core is {' '.join(f'{v:g}' for v in CORE_AREA)}")
 
     # macros by the plan
     placed = {}
