@@ -118,23 +118,38 @@ proc serpentine {insts} {
   lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }
 }
 
+# The RTL ties scan_out low until the chains exist, through a tie cell and a buffer a port.
+# Once the port moves to its chain, that driver and any tie or buffer behind it that nothing
+# else reads go.
+proc remove_unread {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set loads [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]
+    if {[llength $loads]} return
+    set drivers [lmap iterm [$net getITerms] { if {![$iterm isOutputSignal]} continue; $iterm getInst }]
+    set next "NULL"
+    foreach inst $drivers {
+      if {![string match {TIE*} [[$inst getMaster] getName]] && ![string match {BUF*} [[$inst getMaster] getName]]} return
+    }
+    foreach inst $drivers {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          set next [$iterm getNet]
+        }
+      }
+      odb::dbInst_destroy $inst
+    }
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}
+
 proc connect_port {name net} {
   set bterm [[block] findBTerm $name]
   set old [$bterm getNet]
   $bterm disconnect
   $bterm connect $net
   if {$old ne "NULL" && $old ne $net} {
-    # the RTL ties scan_out low until the chains exist
-    set loads [lmap iterm [$old getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]
-    if {[llength $loads] == 0 && [llength [$old getBTerms]] == 0} {
-      foreach iterm [$old getITerms] {
-        set inst [$iterm getInst]
-        if {[string match TIE* [[$inst getMaster] getName]]} {
-          odb::dbInst_destroy $inst
-        }
-      }
-      odb::dbNet_destroy $old
-    }
+    remove_unread $old
   }
 }
 
