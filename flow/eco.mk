@@ -48,12 +48,7 @@ $(ECO_PNR)/%: export ECO_SYNTH := $(ECO_NETLIST)
 $(ECO_PNR)/%: export ECO_SCAN_NETLIST := $(ECO_PNR)/scan.v
 $(ECO_PNR)/%: export ECO_NEW_FLOPS := $(ECO_PNR)/new_flops.txt
 $(ECO_PNR)/%: export ECO_HOOKS := $(ECO_HOOKS)
-$(ECO_PNR)/%: export ECO_CLOCK_SINKS := $(CLOCK_ROUTED_DIR)/clock_sinks.tsv
-$(ECO_PNR)/%: export ECO_CLOCK_SKEW_GOAL := 45
-$(ECO_PNR)/%: export ECO_CLOCK_AIM := 30
-$(ECO_PNR)/%: export ECO_CLOCK_BUFFER := BUFx4_ASAP7_75t_L
-$(ECO_PNR)/%: export ECO_CLOCK_LAST_PS := 45
-$(ECO_PNR)/%: export ECO_CLOCK_STAGE_PS := 30
+$(ECO_PNR)/%: export FILL_FROM := 13_detail_route
 
 $(ECO_PNR)/eco_base.odb: $(PNR_DIR)/final.odb
 	mkdir -p $(ECO_PNR)/logs $(ECO_PNR)/reports
@@ -67,11 +62,10 @@ $(ECO_PNR)/scan.v: $(call stamped,flow/eco_netlist.tcl) $(PNR_COMMON) $(ECO_NETL
 	$(ROUTER_RUN) $(call source,$<) > $(ECO_PNR)/logs/netlist.log 2>&1 || { tail -20 $(ECO_PNR)/logs/netlist.log; exit 1; }
 	test -s $@
 
-$(ECO_PNR)/eco_global_route.odb: $(call stamped,flow/eco.tcl $(ECO_HOOKS)) $(ROUTE_COMMON) $(ECO_PNR)/scan.v $(ECO_PNR)/eco_base.odb \
-	$(CLOCK_ROUTED_DIR)/clock_sinks.tsv
+$(ECO_PNR)/eco_global_route.odb: $(call stamped,flow/eco.tcl $(ECO_HOOKS)) $(ROUTE_COMMON) $(ECO_PNR)/scan.v $(ECO_PNR)/eco_base.odb
 $(ECO_PNR)/13_detail_route.odb: $(call stamped,flow/eco_route.tcl) $(ROUTE_COMMON) $(ECO_PNR)/eco_global_route.odb
-$(ECO_PNR)/14_fill.odb: $(call stamped,flow/fill.tcl) $(ROUTE_COMMON) $(ECO_PNR)/13_detail_route.odb
-$(ECO_PNR)/final.odb: $(call stamped,flow/finish.tcl) $(ROUTE_COMMON) $(ECO_PNR)/14_fill.odb
+$(ECO_PNR)/15_fill.odb: $(call stamped,flow/fill.tcl) $(ROUTE_COMMON) $(ECO_PNR)/13_detail_route.odb
+$(ECO_PNR)/final.odb: $(call stamped,flow/finish.tcl) $(ROUTE_COMMON) $(ECO_PNR)/15_fill.odb
 
 $(ECO_PNR)/%.odb:
 	$(ROUTER_RUN) $(call source,$<) > $(ECO_PNR)/logs/$*.log 2>&1 || { tail -20 $(ECO_PNR)/logs/$*.log; exit 1; }
@@ -101,15 +95,14 @@ CLOCK_PENDING = $(PYTHON) scripts/check_clock_pending.py --pending signoff/pendi
 clock-routed: $(CLOCK_ROUTED_DIR)/clock_sinks.tsv $(call stamped,scripts/check_clock_pending.py)
 	$(CLOCK_PENDING) --report $(CLOCK_ROUTED_DIR)/clock_report.txt
 
-# the frozen layout's report with its skew 5 ps above the listed figure, which must be refused
+# a copy of the frozen layout's report with its skew 5 ps above the limit and any listed figure,
+# which must be refused
 clock-routed-bad: $(CLOCK_ROUTED_DIR)/clock_sinks.tsv $(call stamped,scripts/check_clock_pending.py)
-	$(PYTHON) -c 'import re, sys; text = open(sys.argv[1]).read(); \
-		print(re.sub(r"^(FAIL clock clk: skew )([0-9.]+)", lambda m: m.group(1) + "%.1f" % (float(m.group(2)) + 5), text, 1, re.M), end="")' \
-		$(CLOCK_ROUTED_DIR)/clock_report.txt > $(CLOCK_ROUTED_DIR)/clock_report_bad.txt
+	$(CLOCK_PENDING) --report $(CLOCK_ROUTED_DIR)/clock_report.txt --plant $(CLOCK_ROUTED_DIR)/clock_report_bad.txt
 	status=0; $(CLOCK_PENDING) --report $(CLOCK_ROUTED_DIR)/clock_report_bad.txt > $(CLOCK_ROUTED_DIR)/clock_pending_bad.txt \
 		|| status=$$?; \
 	cat $(CLOCK_ROUTED_DIR)/clock_pending_bad.txt; \
-	test $$status -eq 1 && grep -q 'above the .* ps listed' $(CLOCK_ROUTED_DIR)/clock_pending_bad.txt
+	test $$status -eq 1 && grep -q '^FAIL\|: FAIL, and' $(CLOCK_ROUTED_DIR)/clock_pending_bad.txt
 
 $(ECO_CLOCK_ROUTED_DIR)/clock_sinks.tsv: $(call stamped,scripts/clock_report.tcl) $(PNR_COMMON) $(ECO_PNR)/final.odb
 	mkdir -p $(dir $@)
@@ -144,9 +137,7 @@ eco-report-bad: $(ECO_PNR)/bad/final.def
 	cat $(ECO_PNR)/reports/eco_changes_bad.txt; \
 	test $$status -eq 1 && grep -q '^FAIL memories' $(ECO_PNR)/reports/eco_changes_bad.txt
 
-# constant inputs on logic cells, and logic that nothing reads, which the netlist update can leave
-CHECK_CONSTANTS = $(PYTHON) scripts/check_constants.py $(addprefix --lef ,$(PNR_LEFS))
-
+# constant inputs and unread logic, which the netlist update can leave
 eco-constants: $(ECO_PNR)/final.def $(call stamped,scripts/check_constants.py)
 	$(CHECK_CONSTANTS) --def $< | tee $(ECO_PNR)/reports/constants.txt
 

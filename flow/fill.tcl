@@ -1,5 +1,5 @@
 source [file dirname [info script]]/setup.tcl
-read_db $results/13_detail_route.odb
+read_db $results/$::env(FILL_FROM).odb
 
 filler_placement $::env(FILL_CELLS)
 
@@ -35,4 +35,4 @@ if {[llength $wrong]} {
   error "[llength $wrong] supply pins are not on their net, first [lindex $wrong 0]"
 }
 
-write_stage 14_fill
+write_stage 15_fill

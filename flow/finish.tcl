@@ -1,5 +1,5 @@
 source [file dirname [info script]]/route_setup.tcl
-read_scenes 14_fill
+read_scenes 15_fill
 
 # Database, DEF and netlist are written ahead of extraction, which drops the router's patches.
 write_stage final

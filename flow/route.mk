@@ -8,8 +8,18 @@ $(PNR_DIR)/%: export HOLD_SLACK_MARGIN := 10
 # mostly straps, so those layers keep nearly all of theirs (runs/routing.rst).
 $(PNR_DIR)/%: export ROUTE_LAYER_ADJUSTMENTS := M2 0.3 M3 0.3 M4 0.2 M5 0.1 M7 0.1
 
+# SRAM clock pins balanced against the flops on extracted wires, with buffer chains of
+# about 30 ps a stage and 45 ps for the last, which drives the SRAM
+$(PNR_DIR)/%: export CLOCK_BALANCE_BUFFER := BUFx4_ASAP7_75t_L
+$(PNR_DIR)/%: export CLOCK_BALANCE_GOAL := 45
+$(PNR_DIR)/%: export CLOCK_BALANCE_AIM := 30
+$(PNR_DIR)/%: export CLOCK_BALANCE_LAST_PS := 45
+$(PNR_DIR)/%: export CLOCK_BALANCE_STAGE_PS := 30
+$(PNR_DIR)/%: export CLOCK_BALANCE_ROUNDS := 2
+
 # fillers of all three thresholds, since the rows hold cells of each
 $(PNR_DIR)/%: export FILL_CELLS := $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+$(PNR_DIR)/%: export FILL_FROM := 14_clock_balance
 
 .PHONY: route gds
 
@@ -20,8 +30,9 @@ ROUTE_COMMON := $(PNR_COMMON) $(call stamped,flow/route_setup.tcl flow/route.mk)
 $(PNR_DIR)/11_cts_repair.odb: $(call stamped,flow/cts_repair.tcl) $(ROUTE_COMMON) $(PNR_DIR)/10_clock_tree.odb
 $(PNR_DIR)/12_global_route.odb: $(call stamped,flow/global_route.tcl) $(ROUTE_COMMON) $(PNR_DIR)/11_cts_repair.odb
 $(PNR_DIR)/13_detail_route.odb: $(call stamped,flow/detail_route.tcl) $(ROUTE_COMMON) $(PNR_DIR)/12_global_route.odb
-$(PNR_DIR)/14_fill.odb: $(call stamped,flow/fill.tcl) $(ROUTE_COMMON) $(PNR_DIR)/13_detail_route.odb
-$(PNR_DIR)/final.odb: $(call stamped,flow/finish.tcl) $(ROUTE_COMMON) $(PNR_DIR)/14_fill.odb
+$(PNR_DIR)/14_clock_balance.odb: $(call stamped,flow/clock_balance.tcl) $(ROUTE_COMMON) $(PNR_DIR)/13_detail_route.odb
+$(PNR_DIR)/15_fill.odb: $(call stamped,flow/fill.tcl) $(ROUTE_COMMON) $(PNR_DIR)/14_clock_balance.odb
+$(PNR_DIR)/final.odb: $(call stamped,flow/finish.tcl) $(ROUTE_COMMON) $(PNR_DIR)/15_fill.odb
 
 # written by the last stage beside its database
 $(PNR_DIR)/final.def $(PNR_DIR)/final.v: $(PNR_DIR)/final.odb
@@ -69,3 +80,19 @@ check-cells-bad: $(PNR_DIR)/bad/final.def
 	status=0; $(PYTHON) scripts/check_cells.py --def $< > $(PNR_REPORTS)/check_cells_bad.txt || status=$$?; \
 	cat $(PNR_REPORTS)/check_cells_bad.txt; \
 	test $$status -eq 1 && grep -q '^FAIL SLVT share' $(PNR_REPORTS)/check_cells_bad.txt
+
+# constant inputs on logic cells, and logic that nothing reads
+CHECK_CONSTANTS = $(PYTHON) scripts/check_constants.py $(addprefix --lef ,$(PNR_LEFS))
+
+.PHONY: check-constants check-constants-bad
+
+check-constants: $(PNR_DIR)/final.def $(call stamped,scripts/check_constants.py)
+	$(CHECK_CONSTANTS) --def $< | tee $(PNR_REPORTS)/constants.txt
+
+# a copy with a tie cell on an inverter and a cell whose only load is cut, which must fail
+check-constants-bad: $(PNR_DIR)/final.def $(call stamped,scripts/check_constants.py)
+	mkdir -p $(PNR_DIR)/bad
+	$(CHECK_CONSTANTS) --def $< --plant $(PNR_DIR)/bad/constants.def
+	status=0; $(CHECK_CONSTANTS) --def $(PNR_DIR)/bad/constants.def > $(PNR_REPORTS)/constants_bad.txt || status=$$?; \
+	tail -4 $(PNR_REPORTS)/constants_bad.txt; \
+	test $$status -eq 1 && grep -q '^FAIL 1 constant inputs on logic cells, 1 logic cells' $(PNR_REPORTS)/constants_bad.txt
