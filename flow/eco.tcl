@@ -56,6 +56,25 @@ proc chain_members {chain} {
   lreverse $members
 }
 
+# A flop that joins at the end of a chain goes ahead of the buffers that drive scan_out, so
+# the port keeps its driver. This is the input that the last flop feeds on the way to the port.
+proc chain_tail {chain} {
+  set tail [[block] findBTerm scan_out\[$chain\]]
+  set net [$tail getNet]
+  while {1} {
+    set source [driver $net]
+    if {$source eq ""} {
+      error "chain $chain: net [$net getName] has no driver"
+    }
+    set inst [$source getInst]
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      return $tail
+    }
+    set tail [lindex [input_terms $inst] 0]
+    set net [$tail getNet]
+  }
+}
+
 # cells of the logic: fillers leave while the change is placed and return with fill
 proc logic_cells {} {
   set count 0
@@ -301,16 +320,13 @@ dict for {root insts} $new_flops {
       $output connect [odb::dbNet_create [block] "scan_[$inst getName]"]
     }
     if {$index == [llength $members] - 1} {
-      set port [[block] findBTerm scan_out\[$chain\]]
-      [$inst findITerm SI] connect [$port getNet]
-      $port disconnect
-      $port connect [$output getNet]
+      set next [chain_tail $chain]
     } else {
       set next [[lindex $members [expr {$index + 1}]] findITerm SI]
-      [$inst findITerm SI] connect [$next getNet]
-      $next disconnect
-      $next connect [$output getNet]
     }
+    [$inst findITerm SI] connect [$next getNet]
+    $next disconnect
+    $next connect [$output getNet]
     dict set chains $chain [linsert $members [expr {$index + 1}] $inst]
     dict incr added $chain
   }
@@ -455,57 +471,6 @@ set touched [lmap name $kept_names {
   if {$inst eq "NULL"} continue
   set inst
 }]
-
-# On its extracted wires the frozen tree reaches some memory clock pins far ahead of the flops,
-# since the placed estimate read their long upper-level wires as slow. Each memory clock pin more
-# than the goal ahead of the latest flop of its clock takes a chain of buffers beside the pin,
-# sized from the delay of the last stage, which drives the memory, and of each stage before it.
-set latest {}
-set early {}
-set input [open $::env(ECO_CLOCK_SINKS)]
-while {[gets $input line] >= 0} {
-  lassign [split $line \t] clock kind pin arrival
-  if {![string is double -strict $arrival] || $kind ni {flop sram}} {
-    error "unreadable line in $::env(ECO_CLOCK_SINKS): $line"
-  }
-  if {$kind eq "flop"} {
-    if {![dict exists $latest $clock] || $arrival > [dict get $latest $clock]} {
-      dict set latest $clock $arrival
-    }
-  } else {
-    lappend early [list $clock $pin $arrival]
-  }
-}
-close $input
-
-set balanced 0
-set buffer_master [[ord::get_db] findMaster $::env(ECO_CLOCK_BUFFER)]
-foreach sink $early {
-  lassign $sink clock pin arrival
-  set aim [expr {[dict get $latest $clock] - $::env(ECO_CLOCK_AIM)}]
-  if {$arrival >= [dict get $latest $clock] - $::env(ECO_CLOCK_SKEW_GOAL)} continue
-  set stages [expr {1 + max(0, round(($aim - $arrival - $::env(ECO_CLOCK_LAST_PS)) / $::env(ECO_CLOCK_STAGE_PS)))}]
-
-  set memory [[block] findInst [file dirname $pin]]
-  set iterm [$memory findITerm [file tail $pin]]
-  lassign [$iterm getAvgXY] found x y
-  set net [$iterm getNet]
-  $iterm disconnect
-  for {set stage 0} {$stage < $stages} {incr stage} {
-    set buffer [odb::dbInst_create [block] $buffer_master clkbuf_balance_${balanced}_$stage]
-    $buffer setLocation [expr {$x - [dbu 2]}] $y
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $net
-    set net [odb::dbNet_create [block] clknet_balance_${balanced}_$stage]
-    $net setSigType CLOCK
-    [$buffer findITerm Y] connect $net
-  }
-  $iterm connect $net
-  puts [format "eco clock balance: %s at %.1f ps, %d ps behind the latest flop, %d buffers" \
-    $pin $arrival [expr {round([dict get $latest $clock] - $arrival)}] $stages]
-  incr balanced
-}
-puts "eco clock balance: $balanced memory clock pins"
 
 # Place and route the change, then repair it at both corners. Setup repair changes a few cells
 # at a time on failing paths, and hold repair pads only the ends that miss its margin, so the
