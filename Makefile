@@ -39,6 +39,7 @@ include tools/tools.mk
 -include flow/route.mk
 -include flow/eco.mk
 include flow/eco_review.mk
+include flow/images.mk
 -include flow/handoff.mk
 include tools/gatesim.mk
 

@@ -14,7 +14,7 @@ ECO_SOURCES := $(sort $(wildcard rtl/*.sv model/*.py tb/*.sv tb/models/*.sv)) mo
 ECO_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
 
 .PHONY: eco eco-gds eco-checks eco-equiv eco-report eco-report-bad eco-constants eco-constants-bad eco-handoff \
-	eco-signoff clock-routed clock-routed-bad eco-clock-routed eco-layout-image
+	eco-signoff clock-routed clock-routed-bad eco-clock-routed
 
 eco: $(ECO_PNR)/final.odb
 eco-gds: $(ECO_PNR)/final.gds
@@ -111,15 +111,6 @@ $(ECO_CLOCK_ROUTED_DIR)/clock_sinks.tsv: $(call stamped,scripts/clock_report.tcl
 	cat $(dir $@)clock_report.txt
 
 eco-clock-routed: $(ECO_CLOCK_ROUTED_DIR)/clock_sinks.tsv
-
-# picture of the routed changed layout
-eco-layout-image: doc/layout_eco.png
-
-doc/layout_eco.png: $(ECO_PNR)/final.def $(call stamped,scripts/layout_image.tcl)
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) MACRO_NAMES="fakeram_256x64 fakeram7_256x32" \
-		LAYOUT_DEF=$< LAYOUT_PNG=$(abspath $@) LAYOUT_WIDTH=500 \
-		$(OPENROAD) -no_init -exit scripts/layout_image.tcl > $(ECO_PNR)/logs/layout_image.log 2>&1
-	test -s $@
 
 # what the change added, removed, resized and moved, with the outline, pins and memories held
 ECO_REPORT = $(PYTHON) scripts/eco_report.py --base $(PNR_DIR)/final.def

@@ -60,7 +60,7 @@ $(PNR_DIR)/%: export CTS_SRAM_DELAY_BUFFERS := 4
 $(PNR_DIR)/%: export CLOCK_INSERTION_LIMIT := 380
 $(PNR_DIR)/%: export CLOCK_SKEW_LIMIT := 60
 
-.PHONY: pnr floorplan place cts layout-image check-floorplan check-floorplan-bad pnr-clean
+.PHONY: pnr floorplan place cts check-floorplan check-floorplan-bad pnr-clean
 
 floorplan: $(PNR_DIR)/5_taps.odb
 place: $(PNR_DIR)/9_detail_place.odb
@@ -96,15 +96,6 @@ $(PNR_DIR)/place.def: $(PNR_DIR)/9_detail_place.odb
 	test -s $@
 
 $(PNR_DIR)/cts.def: $(PNR_DIR)/10_clock_tree.odb
-	test -s $@
-
-# picture of the placed tree
-layout-image: doc/layout.png
-
-doc/layout.png: $(PNR_DIR)/cts.def $(call stamped,scripts/layout_image.tcl)
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) MACRO_NAMES="fakeram_256x64 fakeram7_256x32" \
-		LAYOUT_DEF=$< LAYOUT_PNG=$(abspath $@) LAYOUT_WIDTH=700 \
-		$(OPENROAD) -no_init -exit scripts/layout_image.tcl > $(PNR_LOGS)/layout_image.log 2>&1
 	test -s $@
 
 # floorplan and scan against the plan
