@@ -59,7 +59,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 12,
+    "seconds": 30,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

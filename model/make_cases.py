@@ -239,8 +239,27 @@ def case_left_negative():
     return s
 
 
+# A bank of backpointers is four macros of 128 cell rows. Above the rows of the last one the views are flat and
+# equal, so every backpointer there points straight up and the seam above keeps any step taken below.
+BACKPOINTER_MACRO_ROWS = 128
+
+
+def tall_band(seed):
+    rows = 8 * model.MAX_CELL_ROWS
+    flat_rows = 8 * 3 * BACKPOINTER_MACRO_ROWS
+    grey = pack(np.full((flat_rows, WIDTH), 100), np.full((flat_rows, WIDTH), 28), np.full((flat_rows, WIDTH), 34))
+    scene = Scene(np.random.RandomState(seed), rows - flat_rows)
+    lower = scene.views([(90, 300, 36, 260, 24), (190, 520, 22, 180, 14), (150, 120, 30, 90, 30)])
+    return np.concatenate([grey | (grey << 20), lower])
+
+
 def case_heights():
-    s = Stimulus("heights", "one cell row, then height 2 for two frames and height 4 from the next frame")
+    s = Stimulus("heights", "the largest height on the reset settings and the next frame of that band, cut short by "
+                 "a core reset; then one cell row, height 2 for two frames and height 4 from the next frame")
+    s.beats(tall_band(311), frame=True)
+    s.beats(scene_band(312, 32, [(100, 16, 40, 14, 22), (200, 10, 20, 8, 12)]), frame=True)
+    s.core_reset()
+
     s.write("HEIGHT", 1)
     s.commit()
     s.beats(plain_band(301, 8), frame=True)
@@ -257,8 +276,9 @@ def case_heights():
     s.beats(plain_band(306, 32), frame=True)
     s.beats(plain_band(307, 32), frame=False)
     s.drain()
-    s.checks.append(lambda m: check_seams(m, [False, False, False, True, True, False, False]))
-    s.checks.append(lambda m: check_configs(m, [dict(height=h) for h in (1, 2, 2, 2, 2, 4, 4)]))
+    s.checks.append(lambda m: check_seams(m, [False, True, False, False, False, True, True, False, False]))
+    s.checks.append(lambda m: check_configs(m, [dict(height=h) for h in (480, 480, 1, 2, 2, 2, 2, 4, 4)]))
+    s.checks.append(lambda m: check_last_backpointer_macro(m, 0, 1))
     return s
 
 
@@ -492,6 +512,48 @@ def check_default_band(m):
     require(band.outputs > 0, "the band on the defaults after a core reset has no defined output")
 
 
+# The next frame's defined beats must change if every read of the last backpointer macro returned one word
+# of equal pointers, as a macro that is never clocked does when it powers up all zeros or all ones. Columns
+# wrap as the traceback's do.
+def check_last_backpointer_macro(m, sequence, following):
+    band = m.bands[sequence]
+    after = m.bands[following]
+    first_row = 3 * BACKPOINTER_MACRO_ROWS
+    require(band.cfg.height > first_row, f"band {sequence} has no cell row in the last backpointer macro")
+    require(after.seam_used and after.index == band.index, f"band {following} does not blend on band {sequence}'s seam")
+    pixels = np.array(band.beats, dtype=np.int64).reshape(-1, WIDTH)
+    _, seam, _, debug = model.run_band(pixels, band.cfg, band.seam_column, m.d, keep=True)
+
+    # a defined beat of an interrupted band needs no row below the last one received
+    rows = min(after.cfg.height * 8, -(-(len(after.beats) // WIDTH + 3) // 8) * 8)
+    following_pixels = np.zeros(rows * WIDTH, dtype=np.int64)
+    following_pixels[:len(after.beats)] = after.beats
+    following_pixels = following_pixels.reshape(rows, WIDTH)
+    words, _, _, _ = model.run_band(following_pixels, after.cfg, after.seam_column[:rows], m.d)
+    words = words.ravel()[:after.outputs]
+
+    def trace(pointer):
+        column = int(np.argmin(debug["energy"][-1]))
+        traced = np.zeros(band.cfg.height, dtype=np.int64)
+        traced[-1] = column
+        for r in range(band.cfg.height - 1, 0, -1):
+            step = debug["back"][r, column] if pointer is None or r < first_row else pointer
+            column = (column + step - 1) % model.CELL_COLUMNS
+            traced[r - 1] = column
+        return traced
+
+    require(np.array_equal(trace(None), seam), "the traceback of the check differs from the model's")
+    effect = []
+    for pointer in range(4):
+        moved = np.repeat(4 * trace(pointer)[:rows // 8] + 2, 8)
+        other, _, _, _ = model.run_band(following_pixels, after.cfg, moved, m.d)
+        differ = np.flatnonzero(other.ravel()[:after.outputs] != words)
+        require(differ.size > 0 and differ[0] < 8 * WIDTH,
+                f"band {following} hides pointer {pointer} read from the last backpointer macro")
+        effect.append((int(differ.size), int(differ[0])))
+    band.stats["last_macro_effect"] = (following, effect)
+
+
 # the seam rows that the last backpointer macro of a bank holds move the next frame's output
 def check_low_seam_matters(m, sequence, pixels, first_row):
     band = m.bands[sequence]
@@ -641,6 +703,12 @@ def main():
         low = min(b.stats["left_min"] for b in m.bands)
         total += m.inputs
         print(f"{name:<16} {m.inputs:>7} {outputs:>7} {len(m.bands):>5} {elapsed:>8.2f} {size / 1e6:>6.2f}  {low}")
+        for band in m.bands:
+            if "last_macro_effect" in (band.stats or {}):
+                following, effect = band.stats["last_macro_effect"]
+                altered = ", ".join(f"{count} from beat {first}" for count, first in effect)
+                print(f"{'':<16} pointer 0 to 3 from the last backpointer macro of band {band.sequence} would alter "
+                      f"{altered} of band {following}")
     print(f"{'all':<16} {total:>7}")
     return 1 if failed else 0
 
