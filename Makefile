@@ -138,11 +138,14 @@ ci-routed: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds clock-routed clock-routed-b
 		check-cells check-cells-bad check-constants check-constants-bad scan-sim scan-sim-bad xsim xsim-bad
 	signoff run signoff/$(TOP).toml --only $(CI_ROUTED) --out $(CI_DIR)/routed -j 4
 
-# every stage from a clean checkout, the whole sign-off run and the project's own checks
+# every stage from a clean checkout, the whole sign-off run and the project's own checks; a release
+# run gives SIGNOFF_FLAGS=--release, a recording run adds --record
+SIGNOFF_FLAGS ?=
+
 .PHONY: signoff tall
 signoff: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds $(PNR_LOGS)/clock_report.log clock-routed check-floorplan \
 		check-bump-sources check-cells check-constants scan-sim xsim handoff check-handoff equiv-routed tall commit-order
-	signoff run signoff/$(TOP).toml -j 8
+	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) -j 8
 	$(MAKE) --no-print-directory eco-mutants eco-mutants-bad
 	$(MAKE) --no-print-directory eco-signoff
 	$(MAKE) --no-print-directory eco-paths
