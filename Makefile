@@ -150,6 +150,14 @@ signoff: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds $(PNR_LOGS)/clock_report.log 
 	$(MAKE) --no-print-directory eco-signoff
 	$(MAKE) --no-print-directory eco-paths
 
+# short excerpts of both whole sign-off runs, committed beside the run records
+.PHONY: excerpts
+excerpts: $(call stamped,scripts/signoff_excerpt.py)
+	mkdir -p runs/excerpts
+	for name in $(TOP) $(TOP)_eco; do \
+		$(PYTHON) scripts/signoff_excerpt.py --run build/signoff/$$name --out runs/excerpts/$$name.txt; \
+	done
+
 # two frames of one band at the largest height, too long for the sign-off bench
 tall:
 	sh tests/run_tall.sh build/tall
