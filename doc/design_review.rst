@@ -98,9 +98,9 @@ First review
      - LVT flops and clock buffers, a tree built from the root with a skew bound,
        and a trial tree on the first placement.
      - trial clock tree (runs/placement.rst), ``scripts/clock_report.tcl``; on
-       extracted wires (``make clock-routed``) the routed frozen layout R7 misses
-       the skew (103.7 ps, three SRAM clock pins early, listed in
-       ``signoff/pending``) and the ECO layout E8 meets it (44.4 ps)
+       extracted wires (``make clock-routed``) R7 missed the skew (103.7 ps,
+       three SRAM clock pins early); the closure layout R8, balanced after
+       routing, meets it (45.5 ps), and so does the ECO layout E10 (45.8 ps)
 
 Second review
 -------------

@@ -315,6 +315,15 @@ open. They leave reset before the first slot.
        by the core stays in force; one not yet taken is dropped. The core is not
        disturbed.
 
+At power-up both resets are low, and ``rst_n`` must stay low until ``reg_rst_n``
+has been low for at least four ``reg_clk`` cycles. The register domain's reset
+acts only after its synchronizer, and until then its commit request and payload
+hold whatever they powered up with. The core takes a request that it finds high
+when its own reset ends, so a core that left reset first could take such a
+request as a commit of unknown settings. A gate-level run of the synthesized
+netlist from a random start did so when the core reset ended after 10 ``clk``
+cycles: its first band ran at a height of 19 cell rows instead of 480.
+
 Because the reset passes the synchronizer, a port can still transfer in the
 first three cycles of its clock after the reset pin falls; from then on until the
 reset ends none does. A core reset that falls after the register side has seen

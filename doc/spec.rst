@@ -465,7 +465,11 @@ registers that advance only by slots. ``census``, ``agg_array``, ``disp_select``
 ``warp_blend`` and the slot registers of ``seam_dp`` therefore enter and leave
 reset one cycle after ``frame_ctrl``; their release still comes before the first
 slot, because ``in_ready`` rises at the earliest one cycle after the synchronized
-reset falls. A reset must be held low for at least four cycles of its clock.
+reset falls. A reset must be held low for at least four cycles of its clock. At
+power-up ``rst_n`` rises only after ``reg_rst_n`` has been low for four
+``reg_clk`` cycles, since the core takes a commit request that is still high when
+its reset ends, and the register side's request is unknown until its own reset
+has acted (doc/interface.rst, Resets).
 The crossings between the domains are the commit and the status handshakes, each a four-phase level request and acknowledge with its
 payload held stable while the request is high.
 
@@ -484,11 +488,14 @@ inversions in all reads its pattern inverted at ``scan_out``.
 Floorplan
 ---------
 
-The block is one flat level of about 3:2, wide east-west. The core is sized from
-the synthesized area at 62% utilization of cells and macros. The RTL is frozen
-at commit 6ad597a, and the outline below, computed from its synthesis, is fixed
-from then on: die 306.396 x 205.470 um (62,955 um2), core 302.400 x
-201.690 um. At D = 56 the 37
+The block is one flat level of about 3:2, wide east-west. The core was sized
+from the synthesized area at 62% utilization of cells and macros. The RTL is
+frozen at commit 6ad597a, and the outline below, computed from its synthesis, is
+fixed from then on by the SoC floorplan: die 306.396 x 205.470 um (62,955 um2),
+core 302.400 x 201.690 um, 1.998 um inside the die at west and east and
+1.890 um at south and north. The floorplan stage takes both as fixed settings
+(``DIE_AREA``, ``CORE_AREA``) and reports the starting utilization that a
+netlist gives, 61.98% for the frozen one. At D = 56 the 37
 macros take 24,930 um2 (34 of 16.72 x 42 um and 3 of 8.36 x 42 um) and the
 synthesized cells 12,871 um2, so the core needs 60,970 um2: 302.4 x 201.7 um,
 inside a die of 306.4 x 205.5 um (runs P27 and P28 in runs/placement.rst). The macros take
@@ -564,17 +571,21 @@ its upper levels. The SRAM clock pins whose clock also feeds registers are taken
 off the tree builder and joined to the register tree afterwards, each through a
 buffer beside the tree net of the nearest arrival. The targets are at most 380 ps
 of insertion at the slow corner to every flop and SRAM clock pin and 60 ps of
-skew; the trial tree of P28, on which R7 is routed, gives 332 to 362 ps and 29.8 ps
+skew; the trial tree of P28 gave 332 to 362 ps and 29.8 ps on the placed estimate
 (``scripts/clock_report.tcl``).
 
 The placed estimate prices every clock wire as M5, which reads the long wires
 from the upper levels to some SRAM clock pins as slower than they route. On the
-extracted wires of the routed frozen layout R7, three SRAM clock pins arrive at
-238.8, 264.1 and 288.8 ps against flops at 314.3 to 342.5 ps, a skew of
-103.7 ps (``make clock-routed``). The ECO brings every SRAM clock pin that lies
-more than 45 ps ahead of the latest flop of its clock to about 30 ps ahead of
-it, through one or two LVT buffers beside the pin. The routed ECO layout reads
-298.7 to 343.1 ps and 44.4 ps (``make eco-clock-routed``).
+extracted wires of R7, three SRAM clock pins arrived at 238.8, 264.1 and
+288.8 ps against flops at 314.3 to 342.5 ps, a skew of 103.7 ps. The SRAM
+clock pins are therefore balanced again after detailed routing, on the
+extracted wires (``flow/clock_balance.tcl``). Each pin that lies more than
+45 ps ahead of the latest flop of its clock takes a chain of LVT buffers beside
+the pin, aimed at 30 ps ahead of that flop, and the chains are placed legally,
+routed incrementally and measured again, in at most two rounds. The routed
+closure layout R8 reads 294.4 to 339.9 ps and 45.5 ps of skew (``make
+clock-routed``), and the ECO layout E10 295.8 to 341.6 ps and 45.8 ps (``make
+eco-clock-routed``) without any balancing of its own.
 
 Timing exceptions
 ~~~~~~~~~~~~~~~~~
