@@ -145,7 +145,18 @@ SIGNOFF_FLAGS ?=
 .PHONY: signoff tall
 signoff: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds $(PNR_LOGS)/clock_report.log clock-routed check-floorplan \
 		check-bump-sources check-cells check-constants scan-sim xsim handoff check-handoff equiv-routed tall commit-order
-	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) -j 8
+	$(MAKE) --no-print-directory -j2 signoff-closure signoff-eco SIGNOFF_JOBS=7
+	$(MAKE) --no-print-directory handoff-figures
+	$(MAKE) --no-print-directory handoff-figures HANDOFF_FROM=$(ECO_PNR) HANDOFF_DIR=build/handoff/eco
+
+# The two whole runs go side by side, about 30 GB together.
+SIGNOFF_JOBS ?= 8
+
+.PHONY: signoff-closure signoff-eco
+signoff-closure:
+	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
+
+signoff-eco:
 	$(MAKE) --no-print-directory eco-mutants eco-mutants-bad
 	$(MAKE) --no-print-directory eco-signoff
 	$(MAKE) --no-print-directory eco-paths

@@ -171,4 +171,4 @@ eco-handoff: $(ECO_PNR)/final.odb $(ECO_PNR)/final.gds
 	$(MAKE) --no-print-directory handoff check-handoff HANDOFF_FROM=$(ECO_PNR) HANDOFF_DIR=build/handoff/eco
 
 eco-signoff: eco-checks eco-equiv eco-handoff $(ECO_DIR)/design.json
-	signoff run signoff/$(TOP)_eco.toml $(SIGNOFF_FLAGS) -j 8
+	signoff run signoff/$(TOP)_eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)

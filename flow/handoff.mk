@@ -70,3 +70,15 @@ check-handoff-bad: $(HANDOFF_WORK)/bad/$(TOP).lef $(HANDOFF_DIR)/manifest.sha256
 	cat $(HANDOFF_WORK)/check_handoff_bad.txt; \
 	test $$status -eq 1 && grep -q '^FAIL LEF pins equal the netlist ports' $(HANDOFF_WORK)/check_handoff_bad.txt \
 		&& grep -q 'in_valid is in the netlist, not in the LEF' $(HANDOFF_WORK)/check_handoff_bad.txt
+
+# figures of the views, for the integration notes
+.PHONY: handoff-figures
+
+$(HANDOFF_WORK)/figures.txt: $(HANDOFF_DIR)/manifest.sha256 $(call stamped,scripts/handoff_figures.py)
+	$(PYTHON) scripts/handoff_figures.py --top $(TOP) --views $(HANDOFF_DIR) --work $(HANDOFF_WORK) \
+		$(addprefix --corner ,$(HANDOFF_CORNERS)) --clock clk --clock reg_clk \
+		--inputs 'clk=in_*' --inputs 'clk=out_ready' --inputs 'reg_clk=reg_req,reg_write,reg_addr*,reg_wdata*' \
+		--outputs 'clk=out_*' --outputs 'clk=in_ready' --outputs 'reg_clk=reg_ack' --outputs 'reg_clk=reg_rdata*' \
+		$(addprefix --lef ,$(PNR_LEFS)) $(addprefix --after ,$(HANDOFF_FROM)/final.odb $(HANDOFF_SCRIPTS) $(call stamped,$(HANDOFF_SDC))) | tee $@
+
+handoff-figures: $(HANDOFF_WORK)/figures.txt
