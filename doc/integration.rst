@@ -2,17 +2,43 @@ eboli-seam integration notes
 ============================
 
 ``eboli_seam`` is handed to chip integration as one hard block of 306.396 x
-205.470 um on ASAP7. Its signal pins lie on the west, east and south edges, its
-supplies are the straps of its own M8 and M9 mesh, and it is timed at SS, TT and
-FF in functional mode. The views are written from the routed database by
-``make handoff`` twice: at closure from ``build/pnr/`` (layout R7 of
-runs/routing.rst) and after the late change from ``build/pnr/eco/`` (E8 of
-runs/eco.rst), which is the layout to integrate. Figures marked H1 come from ``make handoff check-handoff`` on the
-R7 database and from timing sessions on the views it wrote. The sign-off state of
-both layouts is given in the README.
+205.470 um on ASAP7 with 37 SRAM macros inside. Its signal pins lie on the
+west, east and south edges, its supplies are the straps of its own M8 and M9
+mesh, and it is timed at SS, TT and FF in functional mode. The block to
+integrate is the ECO layout E10, which carries the late change (the register
+``GRAD_THRESHOLD``). The sign-off state of both layouts is given in the README.
 
-Views
------
+Layouts and views
+-----------------
+
+The views are written twice, from two routed databases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Set
+     - Layout
+     - Database
+     - Views
+     - Written by
+   * - closure
+     - R8 (runs/routing.rst, R8)
+     - ``build/pnr/final.odb``
+     - ``build/handoff/closure/``
+     - ``make handoff check-handoff``
+   * - ECO
+     - E10 (runs/eco.rst)
+     - ``build/pnr/eco/final.odb``
+     - ``build/handoff/eco/``
+     - ``make eco-handoff``
+
+R8 is the frozen design, routed by the closure scripts, with its SRAM clock
+pins balanced on extracted wires after detailed routing
+(``flow/clock_balance.tcl``). E10 is R8 with the late change made by
+``flow/eco.tcl`` on its routed database. Outline, pins, pin order and macro
+placement are those of R8. The ECO views are the ones to integrate. The closure
+views describe the block without the threshold register, and are kept for
+comparison.
 
 .. list-table::
    :header-rows: 1
@@ -38,54 +64,83 @@ Views
 
 .. code-block:: sh
 
-   make handoff check-handoff                    # build/handoff/closure/ from build/pnr/
-   make handoff check-handoff HANDOFF_FROM=build/pnr/eco HANDOFF_DIR=build/handoff/eco
+   make handoff check-handoff     # closure views, from build/pnr/ into build/handoff/closure/
+   make eco-handoff               # ECO views, from build/pnr/eco/ into build/handoff/eco/, with the same check
+   make handoff-figures           # figures of the closure views, in build/handoff-work/closure/figures.txt
+   make handoff-figures HANDOFF_FROM=build/pnr/eco HANDOFF_DIR=build/handoff/eco   # and of the ECO views
 
-The rules are in ``flow/handoff.mk`` and the sessions in ``flow/handoff.tcl``.
-Each corner has a router session of its own with only that corner's Liberty
-loaded, because a session with several corners gives the fast view the slow
-clock-to-output. The model is written from a run-time copy of ``func.sdc``
-without its ``set_driving_cell`` line, so that no driver on the clock port is
-counted into the arcs. The abstract, netlist and constraints come from one
-further session. Logs and the run-time constraints are kept in
-``build/handoff-work/``.
+``make eco-handoff`` runs ``make handoff check-handoff`` with
+``HANDOFF_FROM=build/pnr/eco`` and ``HANDOFF_DIR=build/handoff/eco``. ``make
+signoff`` writes and checks both sets. The rules are in ``flow/handoff.mk`` and
+the sessions in ``flow/handoff.tcl``. Each corner has a router session of its
+own with only that corner's Liberty loaded, because a session with several
+corners gives the fast view the slow clock-to-output. The model is written from
+a run-time copy of ``func.sdc`` without its ``set_driving_cell`` line, so that
+no driver on the clock port is counted into the arcs. The abstract, netlist and
+constraints come from one further session. Logs, the run-time constraints and
+the block's own port paths of each corner (``ports_SS.txt`` and so on) are kept
+in ``build/handoff-work/closure/`` and ``build/handoff-work/eco/``.
 
 ``make check-handoff`` (``scripts/check_handoff.py``) compares the views with
-each other and with ``final.def``: LEF pins against netlist ports with their
-directions, LEF size against the die, every pin shape against the layout, the
-edge and layer of every signal pin, supply pins on M8 and M9, Liberty pins and
-directions in every corner, the clock pins ``clk`` and ``reg_clk``, setup and hold
-arcs on the stream and request inputs, clock-to-output arcs, corners that run
-slow to fast, and the SPEF ports. ``make check-handoff-bad`` gives it an abstract
-without ``in_valid``, which it refuses. The GDS, the SDC files and the Liberty
-tables themselves are not checked by it.
+each other and with ``final.def`` of the same layout: the block's name in every
+view, LEF pins against netlist ports with their directions, LEF size against
+the die, every pin shape against the layout, the edge and layer of every signal
+pin, supply pins on M8 and M9, Liberty pins and directions in every corner, the
+clock pins ``clk`` and ``reg_clk``, setup and hold arcs on ``in_*``,
+``out_ready``, ``reg_req`` and ``reg_write``, clock-to-output arcs on
+``in_ready``, ``out_*`` and ``reg_ack``, corners that run slow to fast, and the
+SPEF ports. ``make check-handoff-bad`` gives it an abstract without
+``in_valid``, which it refuses. It does not check the GDS, the SDC files, the
+values in the Liberty tables beyond the order of the corners, the arcs of
+``reg_addr``, ``reg_wdata`` and ``reg_rdata``, or the parasitics themselves.
+The netlist of the views comes from the same database as the routed netlist
+that the equivalence check proves equal to the RTL (``make equiv-routed``,
+``make eco-equiv``), but the file itself is not compared. Nor does the check
+compare the two sets with each other. Sign-off's ``frozen`` check compares the
+ECO layout's outline, pins and pin order with those of the closure layout.
+
+Figures marked H2 come from the closure views and those marked H3 from the ECO
+views that ``make handoff`` and ``make eco-handoff`` wrote at commit 59ed2fa in
+a clean checkout, in the recording run of R8 and E10. Their manifests have the
+SHA-256 f5216687fb9f (closure, the same as at commit c606da8) and cc207458c3b7
+(ECO). ``make handoff-figures`` (``scripts/handoff_figures.py``) reads the
+figures from the views and from the session logs, and writes them to
+``figures.txt`` beside the logs; with ``HANDOFF_FROM=build/pnr/eco
+HANDOFF_DIR=build/handoff/eco`` it reads the ECO views.
 
 .. list-table::
    :header-rows: 1
 
-   * - Views (H1)
+   * - Views
+     - Set
      - Size
      - Session
    * - abstract, netlist and constraints
-     - LEF 36 kB, netlist 14.1 MB, SDC 4.4 and 4.1 kB
-     - 2 s
-   * - each corner (three side by side, four threads each)
-     - Liberty 403 to 414 kB, SPEF 141 MB
-     - 35 to 45 s
+     - H2
+     - LEF 36.4 kB, netlist 13.9 MB, SDC 4.4 and 4.1 kB
+     - 1.0 s
+   * - each corner (one after another, four threads each)
+     - H2
+     - Liberty 392.6 to 412.7 kB, SPEF 140.4 MB
+     - 8.9 to 10.7 s
    * - GDS copy
-     - 171 MB
+     - H2
+     - 170.7 MB
      -
 
-The views of H1 took 45 to 55 s with the corner sessions side by side, and three
-such runs gave files of the same SHA-256.
+A session time runs from the creation of its log to its last write to the log
+or a view. It is known only where the log was created by the run itself, since
+a rebuild writes over the old log.
 
 Outline and pins
 ----------------
 
 The outline is a rectangle with its origin at the lower left corner, and the
 core lies about 2 um inside it. The block has no pins on the north edge. Signal
-pins are 0.084 x 0.024 um on M4 and 0.024 x 0.084 um on M5, with ``clk`` 0.384 um
-long.
+pins are 0.084 x 0.024 um on M4 and 0.024 x 0.084 um on M5, with ``clk``
+0.384 um long. The spans below run from the lower or left edge of the first
+pin to the upper or right edge of the last (H2). The ECO layout keeps every
+pin of the closure layout (``make eco-report``, runs/eco.rst).
 
 .. list-table::
    :header-rows: 1
@@ -98,18 +153,19 @@ long.
    * - west
      - M4
      - 44
-     - y = 94.287 to 111.183 um
+     - y = 94.320 to 111.144 um
      - ``in_valid``, ``in_data[39:0]``, ``in_band_start``, ``in_frame_start``, ``in_ready``
    * - east
      - M4
      - 36
-     - y = 95.823 to 109.647 um
+     - y = 95.856 to 99.240 um
      - ``out_valid``, ``out_data[31:0]``, ``out_band_start``, ``out_frame_start``, ``out_ready``
    * - south
      - M5
      - 116
-     - x = 147.198 to 159.198 um
-     - register port, ``reg_clk``, both resets and scan, with ``clk`` at x = 153.180 um
+     - x = 147.216 to 159.144 um
+     - register port, ``reg_clk``, both resets and scan, with ``clk`` at
+       x = 153.180 um and ``reg_clk`` at x = 158.652 um
 
 Supplies
 --------
@@ -135,20 +191,21 @@ M9 strap under a pad, 352 for each rail (``signoff/bumps.toml``, written by
    * - Rail
      - First pad centre
      - Pads
-     - Static drop
    * - ``VDD``
      - (40.698, 40.235) um
      - 6 columns x 4 rows
-     - 1.24%
    * - ``VSS``
      - (15.698, 15.235) um
      - 6 columns x 4 rows
-     - 1.28% (8.98 mV)
 
-The drops are those of the recorded sign-off run, against the block's limit of
-3% a rail, and the same run gives 139.6 mW at TT with the workload's activity.
-The SoC's own drop up to the pads adds to the block's, and another pad plan needs
-a new analysis.
+With these sources the recording run of R8 (runs/signoff.rst) reads a static
+drop of 1.27% (8.88 mV) on ``VDD`` and 1.28% (8.98 mV) on ``VSS``, and that of
+E10 1.27% (8.90 mV) and 1.28% (8.98 mV), against the block's limit
+of 3% a rail, and 139.3 mW (E10 139.5 mW) at TT with the workload's activity,
+of which the memories take 89.6 mW and the clock tree 8.6 mW. The memory power comes from
+the typical-only Liberty, so the power and the drop are estimates. The SoC's
+own drop up to the pads adds to the block's, so the top's budget must leave the
+block its share, and another pad plan needs a new analysis.
 
 Clocks
 ------
@@ -173,52 +230,68 @@ Clocks
      - 10 ns
      - 300 and 8 ps
 
-Sign-off reads a latency of 324.3 ps and a skew of 23.0 ps on the tree of ``clk``
-at SS (recorded run), against the block's limit of 380 ps to every flop and
-memory clock pin. The model carries the tree as clock-tree paths on ``clk`` and
-``reg_clk`` (H1, rising edge, zero slew at the pin). The earliest sink of ``clk``
-is a memory clock pin.
+The block's limit is 380 ps of insertion at SS to every flop and memory clock
+pin, with 60 ps of skew. The routed clock report, which starts at the
+``BUFx4_ASAP7_75t_R`` that the constraints put on the port, reads 294.4 to
+339.9 ps and 45.5 ps of skew on R8 (``make clock-routed``, runs/routing.rst) and
+295.8 to 341.6 ps and 45.8 ps on E10 (``make eco-clock-routed``,
+runs/eco.rst). Sign-off measures the tree between the registers of timed paths
+instead, and reads a latency of 320.7 ps and a skew of 32.7 ps on ``clk`` at
+SS, with a clock slew of 34.5 ps, in the recording run of R8, and 321.6 ps and
+32.0 ps on E10.
+
+The model carries the tree as clock-tree paths on ``clk`` and ``reg_clk``. The
+table gives them at the rising edge with zero slew at the pin and without
+derate, so on R8 they lie 33 to 38 ps below the routed clock report, which
+counts the port's driver. The least period is the period less the block's worst
+setup slack. At SS on R8 it is 800 ps less the 26.0 ps of the flow's final
+timing report in the recording run, whose 30 worst paths run between flops of
+the aggregation tiles and pass no memory, so that figure does not rest on the
+memory views. At TT and FF, and on E10, the worst path was not looked up.
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
+     - Views
      - ``clk`` earliest and latest
      - ``reg_clk`` earliest and latest
      - ``clk`` least period
    * - SS
-     - 202.2 and 308.2 ps
-     - 68.1 and 73.4 ps
-     - 785.0 ps
+     - H3
+     - 257.7 and 308.9 ps
+     - 69.0 and 78.6 ps
+     - 778.7 ps
+   * -
+     - H2
+     - 256.5 and 307.4 ps
+     - 68.7 and 74.2 ps
+     - 774.0 ps
    * - TT
-     - 162.6 and 230.9 ps
-     - 52.8 and 57.0 ps
-     - 554.9 ps
+     - H3
+     - 192.2 and 231.0 ps
+     - 54.5 and 61.6 ps
+     - 560.6 ps
+   * -
+     - H2
+     - 191.3 and 229.9 ps
+     - 54.2 and 58.4 ps
+     - 552.3 ps
    * - FF
-     - 140.4 and 187.0 ps
-     - 43.6 and 47.4 ps
-     - 441.7 ps
+     - H3
+     - 154.5 and 187.8 ps
+     - 45.8 and 51.5 ps
+     - 450.7 ps
+   * -
+     - H2
+     - 153.7 and 186.9 ps
+     - 45.3 and 49.0 ps
+     - 441.3 ps
 
-The earliest ``clk`` sinks of the frozen layout are three SRAM clock pins that
-its tree reaches about 100 ps ahead of the flops (runs/signoff.rst, Routed
-clock skew). The ECO layout, which is the database to hand off, balances them,
-and its views (``make eco-handoff``) read the following.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Corner (ECO layout)
-     - ``clk`` earliest and latest
-     - ``reg_clk`` earliest and latest
-   * - SS
-     - 257.9 and 308.5 ps
-     - 68.3 and 77.6 ps
-   * - TT
-     - 194.2 and 231.1 ps
-     - 52.9 and 59.7 ps
-   * - FF
-     - 157.6 and 187.2 ps
-     - 43.7 and 49.2 ps
+In the block's own latency report of each corner (``ports_SS.txt`` and so on)
+the earliest ``clk`` sink is a memory clock pin, that of
+``u_census.u_line_right`` (H2), so the earliest figure rests in part on
+the memory views.
 
 The pixel interfaces are single-cycle to neighbours built to the same insertion
 delay, so the top's tree must deliver ``clk`` to this block and to both
@@ -257,42 +330,97 @@ drives 5 fF unless stated.
      - 3.0 ns
      - as above
 
-The model gives these figures at the clock pin, with zero slew and the loads
-above (H1). They were compared with the block itself, timed with the same
-parasitics and constraints: clock-to-output agreed within 0.8 ps on all 62 timed
-outputs at every corner, and the setup of ``in_valid`` and the hold of
-``in_data[1]`` within 0.5 ps at SS and FF.
+The model gives the figures below at the clock pin, with zero slew on the
+clock and on the inputs, the loads above and no derate. A top's timer adds the
+real slews and its own derate, which in the block's sign-off was 5% on cells
+and wires and 10% on the memories. Setup and hold are the largest over the
+ports named, and the clock-to-output span runs from the least early arc to the
+greatest late arc.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
+     - Views
      - SS
      - TT
      - FF
-   * - setup of the ``in_*`` inputs, largest (``in_valid``)
-     - 83.6 ps
-     - 47.9 ps
-     - 33.4 ps
-   * - hold of the ``in_*`` inputs, largest (``in_data``)
-     - 216.3 ps
-     - 162.6 ps
-     - 134.5 ps
-   * - ``clk`` to ``out_*``, earliest to latest
-     - 397.3 to 581.8 ps
-     - 286.6 to 421.3 ps
-     - 223.0 to 329.4 ps
-   * - ``clk`` to ``in_ready``, earliest to latest
-     - 514.9 to 629.8 ps
-     - 380.9 to 466.2 ps
-     - 301.5 to 371.7 ps
-   * - ``reg_clk`` to ``reg_ack``, latest
-     - 461.6 ps
-     - 319.8 ps
-     - 237.5 ps
+   * - setup of the ``in_*`` inputs (``in_valid``)
+     - H3
+     - 94.8 ps
+     - 57.2 ps
+     - 41.0 ps
+   * -
+     - H2
+     - 94.0 ps
+     - 56.5 ps
+     - 40.4 ps
+   * - hold of the ``in_*`` inputs (``in_data``)
+     - H3
+     - 163.9 ps
+     - 130.2 ps
+     - 114.8 ps
+   * -
+     - H2
+     - 162.5 ps
+     - 129.1 ps
+     - 113.8 ps
+   * - setup and hold of ``out_ready``
+     - H3
+     - 1.3 and 191.7 ps
+     - -7.1 and 149.2 ps
+     - -5.4 and 125.6 ps
+   * -
+     - H2
+     - 1.7 and 191.4 ps
+     - -6.8 and 148.9 ps
+     - -5.2 and 125.3 ps
+   * - ``clk`` to ``out_*``, 10 fF
+     - H3
+     - 423.7 to 543.8 ps
+     - 305.8 to 397.9 ps
+     - 237.9 to 314.9 ps
+   * -
+     - H2
+     - 423.3 to 542.9 ps
+     - 305.5 to 397.3 ps
+     - 237.6 to 314.4 ps
+   * - ``clk`` to ``in_ready``, 4 fF
+     - H3
+     - 547.8 to 600.8 ps
+     - 403.1 to 432.3 ps
+     - 316.6 to 340.7 ps
+   * -
+     - H2
+     - 546.2 to 598.6 ps
+     - 401.9 to 430.8 ps
+     - 315.6 to 339.4 ps
+   * - ``reg_clk`` to ``reg_ack``, 5 fF
+     - H3
+     - 258.9 to 528.6 ps
+     - 182.9 to 362.4 ps
+     - 138.4 to 266.1 ps
+   * -
+     - H2
+     - 257.1 to 417.2 ps
+     - 181.6 to 291.2 ps
+     - 137.4 to 218.3 ps
+   * - ``reg_clk`` to ``reg_rdata``, 5 fF
+     - H3
+     - 231.0 to 315.1 ps
+     - 167.3 to 218.7 ps
+     - 128.9 to 162.7 ps
+   * -
+     - H2
+     - 229.5 to 308.0 ps
+     - 166.2 to 213.7 ps
+     - 128.2 to 159.2 ps
 
 The setup and hold figures include the block's clock latency, so an input hold
-of 216 ps at SS is met by a neighbour whose own clock arrives equally late.
+of about 160 ps at SS is met by a neighbour whose own clock arrives equally
+late. The figures were not compared here with the block's own port paths,
+which the sessions time with the driver on the clock port and the derates
+(``ports_SS.txt`` and so on).
 
 Resets and the register port
 ----------------------------
@@ -302,8 +430,15 @@ low, asserted asynchronously and released through a two-flop synchronizer, and
 each must stay low for at least four cycles of its own clock. The constraints
 bound each reset to 800 ps from the pin to the first synchronizer stage and give
 it no hold check. The model shows that bound as a setup arc of the reset to its
-clock, and has no hold arc for either reset. A reset of either domain alone is
-allowed, and no port accepts a transfer while the logic behind it is in reset.
+clock, and has no hold arc for either reset (H2). A reset of either domain
+alone is allowed, and no port accepts a transfer while the logic behind it is
+in reset.
+
+At power-up both resets are low, and ``rst_n`` must stay low until
+``reg_rst_n`` has been low for at least four ``reg_clk`` cycles. Until its
+synchronizer has acted, the register domain's commit request holds whatever it
+powered up with, and a core that left reset first could take it as a commit of
+unknown settings (interface.rst, Resets).
 
 The register port is a request and acknowledge handshake on ``reg_clk`` with a
 12-bit byte address and 32-bit data. The host holds ``reg_req`` and its payload
@@ -311,54 +446,110 @@ until the one-cycle ``reg_ack``. The register map, the commit of a
 configuration and the effect of each reset are given in the interface
 description (interface.rst). The unread inputs ``reg_addr[1:0]`` and
 ``reg_wdata[31:9]`` and the constant outputs ``reg_rdata[15:9]`` have no arcs in
-the model.
+the model (H2).
+
+Gradient threshold
+~~~~~~~~~~~~~~~~~~
+
+The late change adds one register, which only the ECO layout has.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x02C
+     - ``GRAD_THRESHOLD``
+     - RW
+     - 255
+     - [7:0] threshold T; bits [31:8] of a write are ignored
+
+P2 is halved (P2 >> 1) at every pixel whose left-view horizontal luma
+gradient, ``|Y(x+1, y) - Y(x-1, y)|``, is strictly greater than T. At the reset
+value 255 no pixel is halved, and the block computes what the closure layout
+computes. A write stores the eight low bits without a clamp, so 0x1FF stores
+255. The threshold is committed like ``P1`` to ``GSHIFT``: the write lands in
+the shadow register, a write of ``COMMIT`` with go carries it to the core with
+the other settings, and it comes into force at the next band start, where the
+aggregation array takes it together with P1 and P2, so a band uses one
+threshold throughout. A read returns the shadow value. ``ID`` is the same in
+both layouts. Software tells them apart by reading 0x02C after a register-domain
+reset, before writing it: the ECO layout returns 255, the closure layout 0, and
+the closure layout ignores writes to it.
 
 Scan
 ----
 
 ``scan_en``, ``scan_in[15:0]`` and ``scan_out[15:0]`` are on the south edge.
 Functional mode holds ``scan_en`` at 0. Shift mode holds it at 1, which opens
-every clock gate, and shifts at 100 MHz on both clock ports. Chains 0 to 14 run
-on ``clk`` with 1,291 or 1,292 flops each, and chain 15 runs on ``reg_clk`` with
-136 flops. Every stage inverts, because the scan flops have only an inverted
-output. The model is of functional mode, where ``scan_en`` and ``scan_in`` carry
-no arcs. ``scan_out`` still has clock-to-output arcs in it, because the model
-leaves out path exceptions with ``-to``. Shift mode has no model, and the top
-times it from ``shift.sdc`` with the netlist and SPEF.
+every clock gate, and shifts at 100 MHz on both clock ports. Every stage
+inverts, because the scan flops have only an inverted output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Views
+     - Chains 0 to 14, on ``clk``
+     - Chain 15, on ``reg_clk``
+   * - H2
+     - 1,291 or 1,292 flops each
+     - 136 flops
+
+In functional mode ``scan_out`` serves no purpose and must not be read. The
+interface defines it as a test-only chain output. In functional mode each bit
+copies the last register of its chain, which changes with the function, is not
+defined by a reset and is not timed. In the recording run of R8 the four-state
+reset run of the routed netlist (``make xsim``) ends with 3 of the 16 bits
+unknown. Because nothing may read it, the functional constraints carry a false
+path to ``scan_out`` (spec.rst, Timing exceptions), and the top must read it
+only in shift mode, for example through a test multiplexer that passes it only
+while ``scan_en`` is high. The false path rests on the interface's definition
+alone. No proof or testbench assertion shows that nothing reads ``scan_out`` in
+functional mode, and the same paths are timed only in shift mode, against
+3.0 ns.
+
+The model is of functional mode, where ``scan_en`` and ``scan_in`` carry no
+arcs. ``scan_out`` still has clock-to-output arcs in it (H2), because the
+model leaves out path exceptions with ``-to``, so a top that times the model
+must add the false path itself. Shift mode has no model, and the top times it
+from ``shift.sdc`` with the netlist and SPEF.
 
 Memories
 --------
 
 The block holds 37 memories, 34 ``fakeram_256x64`` and 3 ``fakeram7_256x32``.
 Their Liberty views are typical only, so every corner uses them with a derate of
-0.90 early and 1.10 late, twice that of the cells. Every figure on a path through
-a memory is therefore an estimate, among them the least period of ``clk`` in the
-model. No timed path from an input port or to an output port passes a memory pin
-(H1 parasitics, SS), so the port arcs do not rest on the memory views. The GDS
-holds them as empty cells of their names, which assembly replaces with the
-memories' own layout. Sign-off takes them as black boxes with their LEF pins.
+0.90 early and 1.10 late, twice that of the cells. Every figure on a path
+through a memory is therefore an estimate, among them the earliest ``clk`` sink
+of the model and the power and drop figures of sign-off. No port of the tables
+above reaches a memory pin through logic alone (H2, traced in the netlist of
+the views from every timed input and back from every timed output), so the port
+arcs do not rest on the memory views. The GDS holds the memories as empty cells
+of their names, which assembly replaces with the memories' own layout. Sign-off
+takes them as black boxes with their LEF pins.
 
 What the views leave out
 ------------------------
 
 * The model holds no power or leakage, no noise and no shift mode. Its area
-  (40,533.5 um2) is that of the cells and memories, not of the outline.
+  (40,417.6 um2, H2) is that of the cells and memories, not of the outline.
 * The three SPEF files come from the flow's single extraction model, so their
-  resistances and capacitances are those of one process corner. They differ from
-  each other only in the last digits of about 140 lines.
+  resistances and capacitances are those of one process corner. Every net has
+  the same total capacitance in all three (H2).
 * The abstract has no antenna data, since the technology LEF of ASAP7 has no
   antenna rules, and its obstruction lets no top wire cross the block.
-* The netlist keeps the 9,236 taps, which have no function, and has no supply
-  pins.
+* The netlist keeps the 9,236 taps (H2), which have no function, and has no
+  supply pins.
 * ``func.sdc`` and ``shift.sdc`` source ``/opt/signoff/sdc.tcl`` for the
   reference pin of the port budgets (``at_mean_arrival``). A tool without that
   file needs those lines replaced by a fixed reference pin or latency.
-* The model holds only the port arcs. The block's own worst hold slack is
-  +5.3 ps at FF in both layouts, on scan-input paths inside the aggregation
-  tiles. Flat timing of the block inside a top was not run, so how far that
-  margin moves with the top's own parasitics and clock is not known.
-* The ECO views (``build/handoff/eco/``) are built by ``make eco-handoff`` with the
-  same rules and checks. On E8, in ``make signoff`` at commit c7a6abd, they
-  passed ``check-handoff`` (13 of 13), with the latest clock-to-output of
-  ``clk`` at the least slew and load 594.9, 440.1 and 350.9 ps at SS, TT and
-  FF. Their other figures are not given here.
+* The model holds only the port arcs, and the block's own hold margin is thin.
+  The recording runs read a worst hold slack of +8.3 ps at FF on R8 and
+  +5.9 ps on E10. On R8 it lies on a
+  scan-input path in ``warp_blend``, and the ECO stage's own extracted session
+  gives +7.1 ps at FF on E10 (runs/eco.rst). Flat timing of the block inside a
+  top was not run, so how far that margin moves with the top's own parasitics
+  and clock is not known.

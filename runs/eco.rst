@@ -3,7 +3,8 @@ Late change: the gradient threshold as an ECO
 
 The late change halves P2 at every pixel whose left-view gradient exceeds the
 new register ``GRAD_THRESHOLD`` (doc/spec.rst, Gradient threshold). It is made
-on the routed database of R7, whose RTL and scripts stay frozen.
+on the routed closure database, whose RTL and scripts stay frozen: R7 for E1 to
+E8 and R8 for E9 and E10.
 ``eco/grad_threshold.patch`` holds every change of the RTL, the reference
 model, the testbench, the case generator and the reset run's testbench. Make
 applies it to a copy in ``build/eco/src``, generates the cases there and
@@ -75,7 +76,8 @@ The stage runs in four router sessions (``flow/eco.mk``).
 #. ``flow/eco.tcl`` has the routed database take on that netlist, moves the
    loads that the change put on input ports behind the port buffers, stitches
    each new flop behind the nearest flop of a chain of its clock (at most an
-   even share a chain), moves every touched cell to the median of the pins it
+   even share a chain, and ahead of the buffers that drive ``scan_out`` where
+   that flop is the last of its chain), moves every touched cell to the median of the pins it
    connects to and every touched flop to the nearest leaf of its clock branch,
    and places, repairs and globally routes the change. The repairs may change
    only the touched cells and the nets between them.
@@ -608,3 +610,83 @@ The same trace on E8 (``make signoff`` at commit c7a6abd) takes 1,539 nets
 the worst hold slack 10.8 ps (``eco_net29676``, from ``u_agg.steep_delay1`` to
 a scan input). The 32 nets without a constrained path all belong to the scan
 enable tree: the five tie cells and ``_070284_`` are gone.
+
+
+The change on the closure layout R8 (E9, E10)
+---------------------------------------------
+
+R8 balances its SRAM clock pins on extracted wires (runs/routing.rst, R8), so
+the ECO stage no longer mends memory clock pins of its own: the section that
+E8 added is removed, and the stage no longer reads the closure layout's clock
+report. Outline, pins and macro placement of R8 are those of R7, and the
+closure scripts are unchanged. E9 ran the stage on R8 as it stood after E8.
+Its scan stitching put one new ``reg_clk`` flop behind the last flop of chain
+15, where the chain runs through the port buffer of ``scan_out[15]``. The flop
+took the port's net, so the port buffer drove the new flop's scan input and the
+port got a new net, driven from a repair buffer 100 um away. ``make eco-report``
+failed on it::
+
+   pins       197 of 198 unchanged
+   FAIL pins: 1 differ, first scan_out[15]
+
+E10 puts a flop that joins at the end of a chain between the last flop and the
+buffers that drive ``scan_out``, so the port keeps its driver and its net.
+``make eco-checks eco-equiv`` took 3 minutes 40 seconds on eight threads from
+the closure layout, synthesis of the patched copy included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - E8 on R7
+     - E10 on R8
+   * - added, removed, resized, changed, moved (``make eco-report``)
+     - 908, 106, 80, 5, 211
+     - 844, 81, 85, 5, 212
+   * - outline, pins, memories
+     - unchanged
+     - unchanged, 198 of 198 pins
+   * - tied inputs folded, unread cells removed
+     - 5, 24
+     - 5, 6
+   * - memory clock pins mended
+     - 3 (4 buffers)
+     - none
+   * - cells added by netlist, design, setup and hold repair
+     - 278, 77, 435, 12
+     - 275, 98, 354, 13
+   * - setup at SS, hold at SS and FF, flow's extraction
+     - +14.7, +20.0 and +5.0 ps
+     - +21.4, +16.9 and +7.1 ps
+   * - memory-input hold, worst
+     - 10.2 ps
+     - 9.2 ps
+   * - clock sinks, skew over every sink (``make eco-clock-routed``)
+     - 298.7 to 343.1 ps, 44.4 ps
+     - 295.8 to 341.6 ps, 45.8 ps
+   * - constant inputs, unread cells (``make eco-constants``)
+     - 0, 0
+     - 0, 0
+   * - signal wire, centre line (``make eco-wire``)
+     - 946,431 um (+2.95%)
+     - 944,792 um (+3.11% over R8's 916,273 um)
+   * - wire of new nets, share of the growth
+     - not kept
+     - 26,754 um, 93.8%
+   * - netlist against the patched RTL (``make eco-equiv``)
+     - equivalent
+     - equivalent
+   * - scan shift and four-state reset runs (``make eco-checks``)
+     - pass
+     - pass, 16 chains
+
+The unread cells removed are ``_137983_``, which the change leaves without a
+reader, and the five tie cells of the folded inputs. The 16 stub buffers that E8
+removed are no longer in the closure layout. The path trace (``make
+eco-paths``) takes 1,485 nets that the change added or lengthened, of which
+1,456 are timed and none has negative slack. The worst setup slack is 21.4 ps
+at SS, through ``net28562`` on the path from ``u_agg.steep_path`` to
+``u_agg.g_root[2].least_p2_q[7]``, and the worst hold slack 7.1 ps at FF,
+through ``eco_net28043`` from the new flop ``u_agg.p2_band[7]`` to a scan
+input in ``u_agg.g_tile[5]``. The 29 nets without a constrained path are driven
+from ``scan_en``. The sign-off runs of E10 are in runs/signoff.rst.

@@ -388,3 +388,114 @@ is gone. Extracted in the flow's own session: setup +15.1 ps at SS, hold
 The GDS holds 697,476 of 697,476 instances. The whole sign-off run on this
 layout is recorded in runs/signoff.rst: its routing check passes, and its DRC
 deck reports 538 markers in two M4 rules at the memory pin edges.
+
+
+R8, the closure layout with its SRAM clock pins balanced
+--------------------------------------------------------
+
+On its extracted wires R7 reached three SRAM clock pins 54 to 104 ps ahead of
+its latest flop, so the routed clock report read 103.7 ps of skew over every
+sink against the limit of 60 ps. The tree stage places a buffer of its own in
+front of every SRAM clock pin and judges it on the placement estimate, which
+runs every clock wire on M5. That estimate reads the long upper-level wires to
+those pins as slow. The same three pins read as follows at SS without the late
+derate, on R7's own databases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parasitics
+     - ``g_tile[2] u_mem_up``
+     - ``g_tile[4] u_mem_ur``
+     - ``g_tile[6] u_mem_ur``
+     - flops
+   * - placement estimate (``11_cts_repair``)
+     - 345.5 ps
+     - 348.9 ps
+     - 351.3 ps
+     - 341.6 to 364.6 ps
+   * - global routes (``12_global_route``)
+     - 269.0 ps
+     - 292.5 ps
+     - 309.6 ps
+     - 346.4 to 391.0 ps
+   * - extracted (``final``)
+     - 238.8 ps
+     - 264.1 ps
+     - 288.8 ps
+     - 314.3 to 342.5 ps
+
+The global routes show the early pins, but they read every arrival 21 to 48 ps
+later than the extraction and spread the flops over 45 ps where the extraction
+gives 28 ps. The pins are therefore balanced on the extracted wires, in a stage
+of their own after detailed routing (``flow/clock_balance.tcl``, database
+``14_clock_balance``):
+
+#. The routed wires are extracted with the platform's rules, and the arrival at
+   every flop and SRAM clock pin is read at SS without the late derate, as the
+   routed clock report reads it.
+#. Each SRAM clock pin more than 45 ps ahead of the latest flop of its clock
+   takes a chain of ``BUFx4_ASAP7_75t_L`` beside the pin. The chain aims 30 ps
+   behind the latest flop, at about 45 ps for the last stage, which drives the
+   SRAM, and 30 ps for each stage before it.
+#. Every other cell is locked while the new buffers are placed legally. The
+   changed clock nets lose their wires and are routed again by an incremental
+   global route and detailed routing.
+#. The arrivals are extracted again. A pin that is still early takes another
+   round, at most two in all.
+
+Fill and the final stage follow (``15_fill``). R8 is ``make route gds`` from the
+floorplan on the frozen netlist (5a2f01d94c8a), with the outline fixed at the
+frozen die and core and the scan_out tie drivers removed at stitching. It took
+3 minutes 8 seconds on eight threads. Its tree reached ten SRAM clock pins early,
+one of them (``g_tile[0] u_mem_ul``, on the root net) at 188.8 ps. The first
+round gave that pin three buffers and nine others one each, and the second gave
+it one more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R7
+     - R8
+   * - ``clk`` sinks on extracted wires, before balancing
+     - 238.8 to 342.5 ps
+     - 188.8 to 339.9 ps
+   * - ``clk`` sinks after balancing (``make clock-routed``)
+     - not balanced
+     - 294.4 to 339.9 ps
+   * - skew over every flop and SRAM clock pin
+     - 103.7 ps
+     - 45.5 ps
+   * - flops
+     - 314.3 to 342.5 ps
+     - 310.6 to 338.7 ps
+   * - balancing buffers
+     - none
+     - 12 at 10 pins
+   * - setup at SS and hold at SS and FF, flow's extracted session
+     - +15.1, +19.5 and +4.8 ps
+     - +26.0, +17.3 and +7.6 ps
+   * - memory-input hold
+     - +10.7 ps
+     - +9.8 ps
+   * - logic, buffers, inverters, flops
+     - 49,254, 17,570, 19,881, 19,554
+     - 49,199, 16,351, 19,818, 19,554
+   * - signal wire
+     - 920,273 um
+     - 917,199 um
+   * - detailed-route violations
+     - 0
+     - 0 after each round
+   * - constant and unread-logic check (``make check-constants``)
+     - 16 unread buffers (scan_out stubs)
+     - 0 and 0
+
+The balancing stage took 10 seconds a round. ``make clock-routed`` passes R8
+with 339.9 ps of insertion and 45.5 ps of skew, so ``signoff/pending`` no longer
+has the ``clock_routed`` row, and ``make clock-routed-bad`` spoils the report to
+65 ps of skew, which the check refuses (``routed clock report: FAIL, and
+signoff/pending has 0 rows named clock_routed``). Most of the 1,219 fewer buffers
+come from hold repair after the tree, which added 9,661 cells against 10,670 on
+R7, on a placement that differs from scan stitching on. The sign-off runs of R8 are in runs/signoff.rst.

@@ -49,3 +49,7 @@ E6,ECO through sign-off,build/eco/syn,84943,19563,,,,,107145,13.9,0.0,5.3,0,0,,,
 C1,routed clock report,build/syn 5a2f01d94c8a,84821,19504,,,,,,,,,,,,342.5,103.7,fail,R7 final.odb on extracted wires (make clock-routed); flops 314.3 to 342.5 ps; memory clock pins of g_tile[2] u_mem_up g_tile[4] u_mem_ur and g_tile[6] u_mem_ur at 238.8 264.1 and 288.8 ps behind their own buffers from the second tree level; the placed estimate of P28 had read them late; listed in signoff/pending
 E7,ECO through extraction,build/eco/syn,84943,19563,,,,,107073,14.8,0.0,5.0,0,0,,343.3,104.0,fail,E6 with the five tied inputs of the netlist update folded into smaller cells and 24 unread cells removed (_137983_ and the 16 scan_out stub buffers among them); check_constants passes; memory-input hold 10.3 ps; wire 946344 um; skew over every sink 104.0 ps on extracted wires
 E8,ECO through sign-off,build/eco/syn,84943,19563,,,,41399,107061,14.7,0.0,5.0,0,0,,343.1,44.4,pass,E7 with two buffers at one memory clock pin and one at each of two more; memory clock pins 298.7 to 341.4 ps against flops 314.9 to 343.1 ps; memory-input hold 10.2 ps; wire 946431 um; 908 cells added 106 removed 80 resized 5 changed 211 moved; outline pins and memories unchanged; netlist equivalent to the patched RTL; whole sign-off passed (30 checks): setup 17.9 ps hold 5.3 ps skew 23.3 ps clock slew 34.4 ps; power 139.8 mW; IR drop 1.28%; 105711 stock DRC markers and none beyond
+C2,clock estimates against extraction,build/syn 5a2f01d94c8a,84821,19504,,,,,,,,,,,,,,fail,R7 databases at SS without the late derate: the three early memory clock pins read 345.5 348.9 and 351.3 ps on the placement estimate of 11_cts_repair (flops 341.6 to 364.6) and 269.0 292.5 and 309.6 ps on the global routes of 12_global_route (flops 346.4 to 391.0) against 238.8 264.1 and 288.8 ps extracted (flops 314.3 to 342.5); global routes show the early pins but read arrivals 21 to 48 ps late; balancing chosen on extracted wires
+R8,routing,build/syn 5a2f01d94c8a,84821,19504,,,61.98,41193,104922,26.0,0.0,7.6,0,0,,339.9,45.5,pass,make route gds from the floorplan with the outline fixed at the frozen die and core and the scan_out stubs removed at stitching; clock balance stage after detailed routing gave 12 buffers at 10 memory clock pins in two rounds (before 188.8 to 339.9 ps and 151.1 ps skew); 0 violations after each round; extracted hold 17.3 ps at SS; memory-input hold 9.8 ps; wire 917199 um; constant and unread-logic check 0 and 0; 3 min 8 s on eight threads; recording sign-off run at 59ed2fa SIGNOFF PASS (27 checks): setup 32.1 ps hold 8.3 ps skew 32.7 ps power 139.3 mW IR drop 1.28%
+E9,ECO through extraction,build/eco/syn,84943,19563,,,,,,,,,,,,,,fail,E8 stage without the memory clock mending on R8; one new reg_clk flop took the net of scan_out[15] behind its port buffer so make eco-report failed on that pin
+E10,ECO through sign-off,build/eco/syn,84943,19563,,,,41280,105685,21.4,0.0,7.1,0,0,,341.6,45.8,pass,E9 with a flop at the end of a chain put ahead of the scan_out buffers; 844 cells added 81 removed 85 resized 5 changed 212 moved; outline pins and memories unchanged; no memory clock mending; memory-input hold 9.2 ps; wire 945744 um (+3.11% centre line); netlist equivalent to the patched RTL; 1485 nets traced with worst setup 21.4 ps at SS and hold 7.1 ps at FF; recording sign-off run at 59ed2fa SIGNOFF PASS (28 checks): setup 31.1 ps hold 5.9 ps skew 32.0 ps power 139.5 mW IR drop 1.28%

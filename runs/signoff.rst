@@ -313,3 +313,94 @@ Own checks on the final layout
        handshake in each of the five states (table above)
      - the ``commits`` run, which has no core reset (``make
        commit-order-bad``, in CI)
+
+
+Closure layout R8 and ECO layout E10
+====================================
+
+Both layouts were rebuilt from the frozen netlist at commit 59ed2fa, in a clean
+clone with an empty build folder: ``make`` of every prerequisite of ``make
+signoff`` (both layouts, the own checks, the hand-off views of both, the ECO's
+equivalence and path trace) took 8 minutes 36 seconds. The two recording runs,
+``signoff run signoff/eboli_seam.toml --record -j 7`` and ``signoff run
+signoff/eboli_seam_eco.toml --record -j 7``, then ran side by side in two
+clones sharing that build folder, each writing its own rows of
+``runs/signoff.csv``. The DEF of
+R8 has the SHA-256 50437135d8da and that of E10 ef8cc68a7d22, the same as in the
+runs of the layouts (runs/routing.rst, runs/eco.rst). ``lock`` does not apply in
+a clone outside the project's own folder, and ``record`` does not apply to a
+recording run.
+
+.. code-block:: text
+
+   R8:  SIGNOFF PASS eboli_seam: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   E10:  SIGNOFF PASS eboli_seam_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R8
+     - E10
+   * - setup slack, func SS / TT / FF
+     - +32.1 / +151.7 / +197.8 ps
+     - +31.1 / +151.6 / +197.3 ps
+   * - hold slack, func SS / TT / FF
+     - +19.2 / +13.0 / +8.3 ps
+     - +19.0 / +12.9 / +5.9 ps
+   * - setup slack, shift SS
+     - +608.1 ps
+     - +597.8 ps
+   * - clock latency, skew and slew (sign-off's measure)
+     - 320.7, 32.7 and 34.5 ps
+     - 321.6, 32.0 and 34.5 ps
+   * - port skew
+     - 19.0 ps
+     - 19.3 ps
+   * - power (workload, TT)
+     - 139.3 mW, memories 89.6 mW, clock 8.6 mW
+     - 139.5 mW, memories 89.6 mW, clock 8.6 mW
+   * - static drop, VDD and VSS
+     - 1.27% and 1.28% (8.98 mV)
+     - 1.27% and 1.28% (8.98 mV)
+   * - placed cells, cell area
+     - 104,922, 15,994.6 um2
+     - 105,685, 16,081.6 um2
+   * - signal wire
+     - 916,273 um
+     - 944,792 um
+   * - coverage, lines and branches
+     - 99.8% and 99.5%
+     - 99.8% and 99.5%
+   * - mutants
+     - 29 of 30 and 17 of 20; survivors 21, 95, 98, 99
+     - 29 of 30 and 17 of 20; the same survivors
+   * - DRC markers of stock rules
+     - 105,145 in 131 of 651 windows, none beyond
+     - 105,868, none beyond
+   * - gate-level runs
+     - 24 of 24
+     - 24 of 24
+   * - duration
+     - 44 min 44 s
+     - 45 min 8 s
+
+The excerpts of both runs are in ``runs/excerpts/`` (``make excerpts``): the
+verdict of every check, slack of both modes at each corner, the clock figures,
+power and drop, and the worst setup and hold paths of functional mode at SS and
+FF.
+
+Two runs before these did not count. At commit c606da8 the whole run of R8
+ended SIGNOFF FAIL on ``gatesim``: the synthesized netlist failed ``heights``
+from the random start of seed 1 with 173,444 mismatches, and make stopped before
+the ECO layout. A probe of that netlist showed the cause. The register side's
+commit request had powered up high and was cleared only at the third
+``reg_clk`` edge (11.6 ns), while the bench released ``rst_n`` after ten ``clk``
+cycles (8 ns); the core took the unknown payload as a commit, and the first band
+ran at a height of 19 cell rows, so the band ended every 152 rows. The
+interface now requires ``rst_n`` to rise only after ``reg_rst_n`` has been low
+for four ``reg_clk`` cycles, and the bench keeps that order; the same netlist
+passed ``heights`` from seeds 1, 2 and 3. The run at commit fce7f38 failed
+``coverage``, because the coverage build of the bench could not compile the
+``fork`` that first applied the order, and was stopped; commit 59ed2fa applies
+it without one.
