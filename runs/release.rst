@@ -1,0 +1,158 @@
+Release run
+===========
+
+Release 1.0 is commit bab3225, tagged ``v1.0``. Its release run was ``make
+signoff SIGNOFF_FLAGS=--release`` in a clean clone of that commit beside the
+project's locked limits, with an empty build folder and an empty home folder
+(``env -i`` with only ``PATH``, ``HOME``, ``PYTHON_EXE``, ``QT_QPA_PLATFORM``
+and ``TMPDIR`` set). It rebuilt synthesis, both layouts, every own check, the
+hand-off views of both sets and their figures, and ran both whole sign-off runs
+side by side with the release bars. It exited 0 after 57 minutes 25 seconds.
+
+.. code-block:: text
+
+   SIGNOFF PASS eboli_seam: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS eboli_seam_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Nothing was open: ``signoff/pending`` does not exist, and ``lock`` and
+``record`` passed in both runs, the latter against the figures of the recording
+runs at commit 59ed2fa. The DEFs of R8 and E10 have the SHA-256 50437135d8da
+and ef8cc68a7d22, the same as in the recording runs. Every own check passed:
+the routed clock reports (R8 294.4 to 339.9 ps and 45.5 ps of skew, E10 295.8 to
+341.6 ps and 45.8 ps), the constant and unread-logic check (0 and 0 on both),
+scan shift through all 16 chains and the four-state reset run on both netlists,
+the SLVT share (6.9% and 7.3%), the supply sources, the equivalence of both
+routed netlists with their RTL, the hand-off check (13 of 13 on each set),
+``make tall``, the commit-order probe and the ECO's own mutant run (33 of 44
+caught, every survivor examined) and path trace (1,485 nets, worst setup
+21.4 ps at SS, worst hold 7.1 ps at FF). The figures of ``make
+handoff-figures`` equal those of the recording run line for line; of the views
+only the GDS copies differ, in 1,578 bytes from byte 18 on, which fits the time
+stamps that GDS records carry but was not checked further.
+
+The README's table was compared figure by figure with the two reports of the
+release run. The largest difference, 0.69% on the hold slack of E10 (5.86 ps
+against the 5.9 ps printed), comes from rounding, and lies within sign-off's
+record tolerance of 2%, so the README needed no change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - README, R8
+     - release run, R8
+     - README, E10
+     - release run, E10
+     - largest difference
+   * - throughput, Mpixel/s
+     - 604.5
+     - 604.5
+     - 604.5
+     - 604.5
+     - 0.00%
+   * - cells at synthesis
+     - 84784
+     - 84784
+     - 84906
+     - 84906
+     - 0.00%
+   * - die area, um2
+     - 62955
+     - 62955
+     - 62955
+     - 62955
+     - 0.00%
+   * - setup slack SS, ps
+     - 32.1
+     - 32.1
+     - 31.1
+     - 31.1
+     - 0.10%
+   * - hold slack FF, ps
+     - 8.3
+     - 8.3
+     - 5.9
+     - 5.9
+     - 0.69%
+   * - line coverage, %
+     - 99.8
+     - 99.8
+     - 99.8
+     - 99.8
+     - 0.00%
+   * - branch coverage, %
+     - 99.5
+     - 99.5
+     - 99.5
+     - 99.5
+     - 0.03%
+   * - mutants caught, all, %
+     - 96.7
+     - 96.7
+     - 96.7
+     - 96.7
+     - 0.03%
+   * - mutants caught, control, %
+     - 85.0
+     - 85.0
+     - 85.0
+     - 85.0
+     - 0.00%
+   * - static drop, worst rail, %
+     - 1.28
+     - 1.28
+     - 1.28
+     - 1.28
+     - 0.18%
+   * - static drop, worst rail, mV
+     - 8.98
+     - 8.98
+     - 8.98
+     - 8.98
+     - 0.04%
+   * - power, mW
+     - 139.3
+     - 139.3
+     - 139.5
+     - 139.5
+     - 0.01%
+   * - memory power, mW
+     - 89.6
+     - 89.6
+     - 89.6
+     - 89.6
+     - 0.03%
+   * - clock power, mW
+     - 8.6
+     - 8.6
+     - 8.6
+     - 8.6
+     - 0.35%
+   * - stock DRC markers
+     - 105145
+     - 105145
+     - 105868
+     - 105868
+     - 0.00%
+   * - placed cells
+     - 104922
+     - 104922
+     - 105685
+     - 105685
+     - 0.00%
+   * - clock skew, sign-off measure, ps
+     - 32.7
+     - 32.7
+     - 32.0
+     - 32.0
+     - 0.08%
+   * - clock slew, ps
+     - 34.5
+     - 34.5
+     - 34.5
+     - 34.5
+     - 0.10%
+
+The own-check figures of the table (clock reports, SLVT share, scan chains,
+ECO report) are those printed above and equal the README's. The CI command,
+``.ci/run``, was not run on this commit before the landing.
