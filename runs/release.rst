@@ -155,4 +155,6 @@ record tolerance of 2%, so the README needed no change.
 
 The own-check figures of the table (clock reports, SLVT share, scan chains,
 ECO report) are those printed above and equal the README's. The CI command,
-``.ci/run``, was not run on this commit before the landing.
+``.ci/run``, was not run on the release commit itself. On commit fe9faa5,
+which adds this record, it passed in 30 minutes 37 seconds with an empty build
+and home folder, and rebuilt both DEFs with the same SHA-256.
