@@ -9,6 +9,9 @@ THREADS ?= 4
 # a layout stage: one script, then the tool exits
 ROUTER_RUN = $(ROUTER) -exit
 
+# the router's own repair and ECO commands, behind procs that the layout scripts call
+ECO_HOOKS := tools/eco_hooks.tcl
+
 # synthesis
 SYNTH = SYN_TOP=$(TOP) SYN_OUT=$(SYN_DIR) SYN_THREADS=$(THREADS) SYN_SDC=$(FUNC_SDC) \
 	SYN_RTL="$(RTL_FILES)" SYN_LIBS="$(SYN_LIBS)" SYN_LEFS="$(SYN_LEFS)" SYN_RC=$(PLATFORM_DIR)/setRC.tcl \
