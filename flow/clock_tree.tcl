@@ -256,6 +256,141 @@ dict for {name pins} $gated {
 }
 close $report
 
+# A scan link between two clock branches carries the derate of both below their common
+# point, and such links took most of the hold cells of scan on R8. Now that the leaves exist,
+# each domain's flops are ordered again: by clock gate, then by leaf net, then by place, each
+# step in a serpentine. The port buffers stay where placement put them.
+source [file dirname [info script]]/scan_chains.tcl
+find_domains
+set share [chain_shares $::env(SCAN_CHAINS)]
+
+proc centre {insts} {
+  set sum_x 0
+  set sum_y 0
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]
+}
+
+proc branch_order {insts} {
+  set branches {}
+  foreach inst $insts {
+    set clock [$inst findITerm CLK]
+    dict lappend branches [clock_branch $clock] $inst
+  }
+  set order {}
+  foreach branch [serpentine [lmap {name members} $branches { list {*}[centre $members] $name }]] {
+    set leaves {}
+    foreach inst [dict get $branches $branch] {
+      dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+    }
+    foreach leaf [serpentine [lmap {name members} $leaves { list {*}[centre $members] $name }]] {
+      lappend order {*}[serpentine [placed [dict get $leaves $leaf]]]
+    }
+  }
+  return $order
+}
+
+# net into the first SI behind scan_in, and the pin that takes the last output to scan_out
+proc chain_head {chain} {
+  set net [[[block] findBTerm scan_in\[$chain\]] getNet]
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        return $net
+      }
+      set next [[[$iterm getInst] findITerm Y] getNet]
+    }
+    set net $next
+  }
+  error "scan_in\[$chain\] reaches no SI"
+}
+
+# The walk back stops at the first net that feeds more than the way to the port, since a
+# buffer there also drives functional loads of the last flop.
+proc chain_tail {chain} {
+  set bterm [[block] findBTerm scan_out\[$chain\]]
+  set net [$bterm getNet]
+  set pin $bterm
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set inst [[driver $net] getInst]
+    set loads [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]
+    if {[is_scan_flop $inst] || [llength $loads] + [llength [$net getBTerms]] > 1} {
+      return $pin
+    }
+    set pin [lindex [input_terms $inst] 0]
+    set net [$pin getNet]
+  }
+  error "scan_out\[$chain\] reaches no flop"
+}
+
+set heads {}
+set tails {}
+for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
+  lappend heads [chain_head $chain]
+  lappend tails [chain_tail $chain]
+}
+set old_nets {}
+dict for {name root} $domain_of {
+  set si [[[block] findInst $name] findITerm SI]
+  dict set old_nets [[$si getNet] getName] 1
+  $si disconnect
+}
+foreach pin $tails {
+  dict set old_nets [[$pin getNet] getName] 1
+  $pin disconnect
+}
+
+set report [open $reports/scan_chains.txt w]
+report_first_stages $report
+set chain 0
+foreach root [lsort [dict keys $domains]] {
+  set order [branch_order [dict get $domains $root]]
+  set count [dict get $share $root]
+  for {set part 0} {$part < $count} {incr part} {
+    lassign [chain_members $order $part $count $root $chain] members moved
+    lassign [link_chain $members [lindex $heads $chain]] tail length
+    [lindex $tails $chain] connect $tail
+    puts $report [chain_line $chain $root $members $length $moved]
+    incr chain
+  }
+}
+close $report
+
+# buffers that only fed the old links go
+foreach name [dict keys $old_nets] {
+  set net [[block] findNet $name]
+  if {$net ne "NULL"} {
+    remove_unread $net
+  }
+}
+
+# links within one leaf net, within one clock gate, and across gates
+set links {}
+dict for {name root} $domain_of {
+  set capture [[block] findInst $name]
+  set source [driver [[$capture findITerm SI] getNet]]
+  if {$source eq "" || ![is_scan_flop [$source getInst]]} continue
+  set launch [$source getInst]
+  if {[[$launch findITerm CLK] getNet] eq [[$capture findITerm CLK] getNet]} {
+    dict incr links "one leaf"
+  } elseif {[clock_branch [$launch findITerm CLK]] eq [clock_branch [$capture findITerm CLK]]} {
+    dict incr links "one gate"
+  } else {
+    dict incr links "across gates"
+  }
+}
+set report [open $reports/scan_links.txt w]
+dict for {kind count} $links {
+  puts $report [format "links %-12s %6d" $kind $count]
+}
+close $report
+
 # The tree builder moves clock gates toward their branches, some by over 100 um, and leaves
 # their enable wires over the slew limit, so those nets are buffered again.
 set_propagated_clock [all_clocks]

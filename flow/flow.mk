@@ -75,9 +75,9 @@ $(PNR_DIR)/4_power.odb: $(call stamped,flow/power.tcl) $(PNR_COMMON) $(PNR_DIR)/
 $(PNR_DIR)/5_taps.odb: $(call stamped,flow/taps.tcl) $(PNR_COMMON) $(PNR_DIR)/4_power.odb
 $(PNR_DIR)/6_scan_swap.odb: $(call stamped,flow/scan_swap.tcl) $(PNR_COMMON) $(PNR_DIR)/5_taps.odb
 $(PNR_DIR)/7_global_place.odb: $(call stamped,flow/global_place.tcl) $(PNR_COMMON) $(PNR_DIR)/6_scan_swap.odb
-$(PNR_DIR)/8_scan_stitch.odb: $(call stamped,flow/scan_stitch.tcl) $(PNR_COMMON) $(PNR_DIR)/7_global_place.odb
+$(PNR_DIR)/8_scan_stitch.odb: $(call stamped,flow/scan_stitch.tcl flow/scan_chains.tcl) $(PNR_COMMON) $(PNR_DIR)/7_global_place.odb
 $(PNR_DIR)/9_detail_place.odb: $(call stamped,flow/detail_place.tcl) $(PNR_COMMON) $(PNR_DIR)/8_scan_stitch.odb
-$(PNR_DIR)/10_clock_tree.odb: $(call stamped,flow/clock_tree.tcl) $(PNR_COMMON) $(PNR_DIR)/9_detail_place.odb
+$(PNR_DIR)/10_clock_tree.odb: $(call stamped,flow/clock_tree.tcl flow/scan_chains.tcl) $(PNR_COMMON) $(PNR_DIR)/9_detail_place.odb
 
 $(PNR_DIR)/%.odb:
 	mkdir -p $(PNR_LOGS) $(PNR_REPORTS)
