@@ -13,7 +13,7 @@ repair_design
 lappend counts design [llength [[block] getInsts]]
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 lappend counts setup [llength [[block] getInsts]]
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_hold
 lappend counts hold [llength [[block] getInsts]]
 
 detailed_placement

@@ -8,7 +8,6 @@ ECO_NETLIST := $(ECO_SYN_DIR)/$(TOP).v
 ECO_PNR := $(PNR_DIR)/eco
 CLOCK_ROUTED_DIR := $(PNR_DIR)/clock_routed
 ECO_CLOCK_ROUTED_DIR := $(ECO_PNR)/clock_routed
-ECO_HOOKS := tools/eco_hooks.tcl
 ECO_SOURCES := $(sort $(wildcard rtl/*.sv model/*.py tb/*.sv tb/models/*.sv)) model/README.rst tb/README.rst \
 	tests/cases/README.rst tests/gatesim/reset_x_tb.sv design.json
 ECO_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
@@ -48,7 +47,8 @@ $(ECO_PNR)/%: export ECO_SYNTH := $(ECO_NETLIST)
 $(ECO_PNR)/%: export ECO_SCAN_NETLIST := $(ECO_PNR)/scan.v
 $(ECO_PNR)/%: export ECO_NEW_FLOPS := $(ECO_PNR)/new_flops.txt
 $(ECO_PNR)/%: export ECO_HOOKS := $(ECO_HOOKS)
-$(ECO_PNR)/%: export FILL_FROM := 13_detail_route
+$(ECO_PNR)/%: export MEND_FROM := 13_detail_route
+$(ECO_PNR)/%: export FILL_FROM := 15_hold_mend
 
 $(ECO_PNR)/eco_base.odb: $(PNR_DIR)/final.odb
 	mkdir -p $(ECO_PNR)/logs $(ECO_PNR)/reports
@@ -64,8 +64,9 @@ $(ECO_PNR)/scan.v: $(call stamped,flow/eco_netlist.tcl) $(PNR_COMMON) $(ECO_NETL
 
 $(ECO_PNR)/eco_global_route.odb: $(call stamped,flow/eco.tcl $(ECO_HOOKS)) $(ROUTE_COMMON) $(ECO_PNR)/scan.v $(ECO_PNR)/eco_base.odb
 $(ECO_PNR)/13_detail_route.odb: $(call stamped,flow/eco_route.tcl) $(ROUTE_COMMON) $(ECO_PNR)/eco_global_route.odb
-$(ECO_PNR)/15_fill.odb: $(call stamped,flow/fill.tcl) $(ROUTE_COMMON) $(ECO_PNR)/13_detail_route.odb
-$(ECO_PNR)/final.odb: $(call stamped,flow/finish.tcl) $(ROUTE_COMMON) $(ECO_PNR)/15_fill.odb
+$(ECO_PNR)/15_hold_mend.odb: $(call stamped,flow/hold_mend.tcl $(ECO_HOOKS)) $(ROUTE_COMMON) $(ECO_PNR)/13_detail_route.odb
+$(ECO_PNR)/16_fill.odb: $(call stamped,flow/fill.tcl) $(ROUTE_COMMON) $(ECO_PNR)/15_hold_mend.odb
+$(ECO_PNR)/final.odb: $(call stamped,flow/finish.tcl) $(ROUTE_COMMON) $(ECO_PNR)/16_fill.odb
 
 $(ECO_PNR)/%.odb:
 	$(ROUTER_RUN) $(call source,$<) > $(ECO_PNR)/logs/$*.log 2>&1 || { tail -20 $(ECO_PNR)/logs/$*.log; exit 1; }
@@ -172,3 +173,17 @@ eco-handoff: $(ECO_PNR)/final.odb $(ECO_PNR)/final.gds
 
 eco-signoff: eco-checks eco-equiv eco-handoff $(ECO_DIR)/design.json
 	signoff run signoff/$(TOP)_eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
+
+# hold cells by the class of the pins they feed, and the scan links at FF
+HOLD_CENSUS = HOLD_SAMPLE=8 NUM_CORES=4 $(ROUTER_RUN) scripts/hold_census.tcl
+
+.PHONY: hold-census eco-hold-census
+
+hold-census: $(PNR_REPORTS)/hold_census/hold_census.txt
+eco-hold-census: $(ECO_PNR)/reports/hold_census/hold_census.txt
+
+$(PNR_REPORTS)/hold_census/hold_census.txt $(ECO_PNR)/reports/hold_census/hold_census.txt: \
+		%/reports/hold_census/hold_census.txt: %/final.odb $(call stamped,scripts/hold_census.tcl)
+	HOLD_DATABASE=$*/final.odb HOLD_SPEF=$*/final.spef HOLD_OUT=$(dir $@) $(HOLD_CENSUS) \
+		> $*/logs/hold_census.log 2>&1 || { tail -20 $*/logs/hold_census.log; exit 1; }
+	cat $@

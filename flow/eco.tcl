@@ -503,7 +503,9 @@ repair_design
 lappend counts design [logic_cells]
 eco_repair_setup $::env(SETUP_SLACK_MARGIN)
 lappend counts setup [logic_cells]
-eco_repair_hold $::env(HOLD_SLACK_MARGIN)
+with_delay_cells {
+  eco_repair_hold $::env(HOLD_SLACK_MARGIN)
+}
 lappend counts hold [logic_cells]
 foreach inst $held {
   $inst setDoNotTouch 0

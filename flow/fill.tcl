@@ -35,4 +35,4 @@ if {[llength $wrong]} {
   error "[llength $wrong] supply pins are not on their net, first [lindex $wrong 0]"
 }
 
-write_stage 15_fill
+write_stage 16_fill

@@ -1,5 +1,5 @@
 source [file dirname [info script]]/route_setup.tcl
-read_scenes 15_fill
+read_scenes 16_fill
 
 # Database, DEF and netlist are written ahead of extraction, which drops the router's patches.
 write_stage final
@@ -27,6 +27,8 @@ foreach inst [[block] getInsts] {
     dict incr kinds taps
   } elseif {[string match BUF* $name]} {
     dict incr kinds buffers
+  } elseif {[string match HB* $name]} {
+    dict incr kinds delay_cells
   } elseif {[string match INV* $name]} {
     dict incr kinds inverters
   } elseif {[$master isSequential]} {
@@ -38,8 +40,8 @@ foreach inst [[block] getInsts] {
 set report [open $summary a]
 puts $report [memory_hold]
 puts $report [format "wire_length_um %.0f" [wire_length]]
-foreach kind {logic buffers inverters sequential memories taps fillers} {
-  puts $report [format "%-10s %7d" $kind [expr {[dict exists $kinds $kind] ? [dict get $kinds $kind] : 0}]]
+foreach kind {logic buffers delay_cells inverters sequential memories taps fillers} {
+  puts $report [format "%-11s %7d" $kind [expr {[dict exists $kinds $kind] ? [dict get $kinds $kind] : 0}]]
 }
 close $report
 

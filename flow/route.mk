@@ -1,8 +1,19 @@
 # repair behind the tree, routing, fill and the final layout
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 
-# repair on two corners, with a hold margin against the routed wires
-$(PNR_DIR)/%: export HOLD_SLACK_MARGIN := 10
+# Repair on two corners. The hold margin covers the largest optimism of the global-route
+# estimate against sign-off's extraction at FF, 3.5 ps at the ends that R8's repair left
+# within 5 ps of its aim (runs/hold.rst).
+$(PNR_DIR)/%: export HOLD_SLACK_MARGIN := 5
+
+# the library's delay cells, barred with every cell of 0.67 drive, serve hold repair alone
+$(PNR_DIR)/%: export HOLD_DELAY_CELLS := $(foreach size,1 2 3 4,HB$(size)xp67_ASAP7_75t_R)
+
+# Hold mending on the extracted routes. Sign-off's extraction read R8's ends at FF up to
+# 4.05 ps worse than the flow's own, so ends under 4 ps are mended (runs/hold.rst).
+$(PNR_DIR)/%: export HOLD_MEND_MARGIN := 4
+$(PNR_DIR)/%: export MEND_FROM := 14_clock_balance
+$(PNR_DIR)/%: export ECO_HOOKS := $(ECO_HOOKS)
 
 # Capacity held back by layer. Over the SRAM rows only M5 to M7 are free and M5 is
 # mostly straps, so those layers keep nearly all of theirs (runs/routing.rst).
@@ -19,7 +30,7 @@ $(PNR_DIR)/%: export CLOCK_BALANCE_ROUNDS := 2
 
 # fillers of all three thresholds, since the rows hold cells of each
 $(PNR_DIR)/%: export FILL_CELLS := $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
-$(PNR_DIR)/%: export FILL_FROM := 14_clock_balance
+$(PNR_DIR)/%: export FILL_FROM := 15_hold_mend
 
 .PHONY: route gds
 
@@ -31,8 +42,9 @@ $(PNR_DIR)/11_cts_repair.odb: $(call stamped,flow/cts_repair.tcl) $(ROUTE_COMMON
 $(PNR_DIR)/12_global_route.odb: $(call stamped,flow/global_route.tcl) $(ROUTE_COMMON) $(PNR_DIR)/11_cts_repair.odb
 $(PNR_DIR)/13_detail_route.odb: $(call stamped,flow/detail_route.tcl) $(ROUTE_COMMON) $(PNR_DIR)/12_global_route.odb
 $(PNR_DIR)/14_clock_balance.odb: $(call stamped,flow/clock_balance.tcl) $(ROUTE_COMMON) $(PNR_DIR)/13_detail_route.odb
-$(PNR_DIR)/15_fill.odb: $(call stamped,flow/fill.tcl) $(ROUTE_COMMON) $(PNR_DIR)/14_clock_balance.odb
-$(PNR_DIR)/final.odb: $(call stamped,flow/finish.tcl) $(ROUTE_COMMON) $(PNR_DIR)/15_fill.odb
+$(PNR_DIR)/15_hold_mend.odb: $(call stamped,flow/hold_mend.tcl $(ECO_HOOKS)) $(ROUTE_COMMON) $(PNR_DIR)/14_clock_balance.odb
+$(PNR_DIR)/16_fill.odb: $(call stamped,flow/fill.tcl) $(ROUTE_COMMON) $(PNR_DIR)/15_hold_mend.odb
+$(PNR_DIR)/final.odb: $(call stamped,flow/finish.tcl) $(ROUTE_COMMON) $(PNR_DIR)/16_fill.odb
 
 # written by the last stage beside its database
 $(PNR_DIR)/final.def $(PNR_DIR)/final.v: $(PNR_DIR)/final.odb

@@ -54,6 +54,20 @@ proc read_scenes {stage} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 
+# the delay cells are free for hold repair alone
+proc with_delay_cells {script} {
+  set cells [get_lib_cells [lmap name $::env(HOLD_DELAY_CELLS) { string cat */ $name }]]
+  unset_dont_use $cells
+  uplevel 1 $script
+  set_dont_use $cells
+}
+
+proc repair_hold {} {
+  with_delay_cells {
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+  }
+}
+
 proc slack_summary {file title} {
   set report [open $file a]
   puts $report "# $title"
