@@ -38,6 +38,7 @@ include tools/tools.mk
 -include flow/flow.mk
 -include flow/route.mk
 -include flow/eco.mk
+include tests/bounds/bounds.mk
 include flow/eco_review.mk
 include flow/images.mk
 -include flow/handoff.mk
@@ -125,6 +126,7 @@ ci-function: $(ECO_DIR)/design.json
 	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench --out $(CI_DIR)/eco-function -j 4
 	$(MAKE) --no-print-directory eco-mutants eco-mutants-bad
 	$(MAKE) --no-print-directory commit-order commit-order-bad
+	$(MAKE) --no-print-directory bounds bounds-bad
 
 ci-layout: count equiv check-floorplan check-floorplan-bad
 	$(MAKE) early
@@ -144,7 +146,8 @@ SIGNOFF_FLAGS ?=
 
 .PHONY: signoff tall
 signoff: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds $(PNR_LOGS)/clock_report.log clock-routed check-floorplan \
-		check-bump-sources check-cells check-constants scan-sim xsim handoff check-handoff equiv-routed tall commit-order
+		check-bump-sources check-cells check-constants scan-sim xsim handoff check-handoff equiv-routed tall commit-order \
+		bounds bounds-bad
 	$(MAKE) --no-print-directory -j2 signoff-closure signoff-eco SIGNOFF_JOBS=7
 	$(MAKE) --no-print-directory handoff-figures
 	$(MAKE) --no-print-directory handoff-figures HANDOFF_FROM=$(ECO_PNR) HANDOFF_DIR=build/handoff/eco

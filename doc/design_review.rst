@@ -171,3 +171,19 @@ Second review
        core reset in every order, including a request raised during the reset;
        ``make commit-order`` shows that the resets reach each state of the
        handshake. A receiver that acts only on a request rise fails the run
+   * - R-6
+     - Synthesis reports four reads that can pass the end of their array:
+       ``queue`` in ``frame_buffer``, ``window_left`` and ``right_taps`` in
+       ``warp_blend`` and ``store_rdata`` in ``seam_dp``.
+     - low
+     - None to the RTL. The queue pointer wraps at the last entry and the band
+       index at 11, so the seam-store word stays below 723 of 768, and a valid
+       pixel's disparity is at most 16(D-1), which keeps every tap inside its
+       window. The shortest power-up reset leaves old words in the disparity
+       pipeline, which has no reset, and these move the taps past the end only
+       on slots without a valid pixel, whose results are not used.
+     - ``make bounds`` (proofs unit by unit, each unit's assumptions proved on
+       the unit that drives it, with covers that reach the reads), ``make
+       bounds-bad`` (every check fails on a mutated copy or without its
+       assumption); that the reads on empty slots reach no port rests on
+       reasoning
