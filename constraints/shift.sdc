@@ -32,6 +32,8 @@ set_case_analysis 1 [get_ports scan_en]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The pixel port's 4 fF row of the limits holds in functional mode only; in shift mode every port
+# takes the 5 fF of the limits' default row, and sign-off's sdc check asks for at least that.
 set_load 5 [all_outputs]
 set_load 10 [get_ports {out_valid out_data[*] out_band_start out_frame_start}]
 
