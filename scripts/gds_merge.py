@@ -98,7 +98,11 @@ def main():
         elif master not in drawn:
             failures.append(f"{master} has no GDS")
 
-    layout.write(args.out)
+    # Without the time of writing in the header, the same layout gives the same file, so that the
+    # hand-off manifest can be compared between runs.
+    options = kdb.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(args.out, options)
 
     boxes = sorted(master for master in masters if master not in drawn and empty.search(master))
     print(f"top cell {design}: {sum(placed[m] for m in masters)} of {sum(masters.values())} instances, "
