@@ -5,8 +5,9 @@ eboli-seam integration notes
 205.470 um on ASAP7 with 37 SRAM macros inside. Its signal pins lie on the
 west, east and south edges, its supplies are the straps of its own M8 and M9
 mesh, and it is timed at SS, TT and FF in functional mode. The block to
-integrate is the ECO layout E10, which carries the late change (the register
-``GRAD_THRESHOLD``). The sign-off state of both layouts is given in the README.
+integrate is the ECO layout E11 of release 1.1, which carries the late change
+(the register ``GRAD_THRESHOLD``) and replaces E10 of release 1.0. The sign-off
+state of both layouts is given in the README.
 
 Layouts and views
 -----------------
@@ -22,21 +23,27 @@ The views are written twice, from two routed databases.
      - Views
      - Written by
    * - closure
-     - R8 (runs/routing.rst, R8)
+     - R11 (runs/hold.rst)
      - ``build/pnr/final.odb``
      - ``build/handoff/closure/``
      - ``make handoff check-handoff``
    * - ECO
-     - E10 (runs/eco.rst)
+     - E11 (runs/signoff.rst)
      - ``build/pnr/eco/final.odb``
      - ``build/handoff/eco/``
      - ``make eco-handoff``
 
-R8 is the frozen design, routed by the closure scripts, with its SRAM clock
+R11 is the frozen design, routed by the closure scripts, with its SRAM clock
 pins balanced on extracted wires after detailed routing
-(``flow/clock_balance.tcl``). E10 is R8 with the late change made by
+(``flow/clock_balance.tcl``). A further stage then mends hold, slew and load on
+the extracted routes (``flow/hold_mend.tcl``). R11 differs from R8, the closure
+layout of release 1.0, in hold repair only. The scan chains are ordered again
+by clock branch after the clock tree, hold repair may use the library's RVT
+delay cells ``HB1xp67`` to ``HB4xp67``, and the hold margin is 5 ps instead of
+10 ps. Outline, pins, memories and their placement, power grid and clock tree
+structure are those of R8. E11 is R11 with the late change made by
 ``flow/eco.tcl`` on its routed database. Outline, pins, pin order and macro
-placement are those of R8. The ECO views are the ones to integrate. The closure
+placement are those of R11. The ECO views are the ones to integrate. The closure
 views describe the block without the threshold register, and are kept for
 comparison.
 
@@ -100,12 +107,13 @@ compare the two sets with each other. Sign-off's ``frozen`` check compares the
 ECO layout's outline, pins and pin order with those of the closure layout.
 
 Figures marked H2 come from the closure views and those marked H3 from the ECO
-views that ``make handoff`` and ``make eco-handoff`` wrote at commit 59ed2fa in
-a clean checkout, in the recording run of R8 and E10. Their manifests have the
-SHA-256 f5216687fb9f (closure, the same as at commit c606da8) and cc207458c3b7
-(ECO). ``make handoff-figures`` (``scripts/handoff_figures.py``) reads the
-figures from the views and from the session logs, and writes them to
-``figures.txt`` beside the logs; with ``HANDOFF_FROM=build/pnr/eco
+views that ``make handoff`` and ``make eco-handoff`` wrote at commit e44ddc3 in
+a clean clone with an empty build folder, in the recording run of R11 and E11,
+from the DEFs d09ddef9060f (R11) and 559a5b90cbd6 (E11). runs/release.rst gives
+the SHA-256 of each view and of both manifests as the release run wrote them.
+``make handoff-figures`` (``scripts/handoff_figures.py``) reads the figures
+from the views and from the session logs, and writes them to ``figures.txt``
+beside the logs; with ``HANDOFF_FROM=build/pnr/eco
 HANDOFF_DIR=build/handoff/eco`` it reads the ECO views.
 
 .. list-table::
@@ -117,20 +125,21 @@ HANDOFF_DIR=build/handoff/eco`` it reads the ECO views.
      - Session
    * - abstract, netlist and constraints
      - H2
-     - LEF 36.4 kB, netlist 13.9 MB, SDC 4.4 and 4.1 kB
-     - 1.0 s
-   * - each corner (one after another, four threads each)
+     - LEF 36.4 kB, netlist 13.3 MB, SDC 4.4 and 4.3 kB
+     - 0.9 s
+   * - each corner (side by side, four threads each)
      - H2
-     - Liberty 392.6 to 412.7 kB, SPEF 140.4 MB
-     - 8.9 to 10.7 s
+     - Liberty 402.8 to 409.5 kB, SPEF 137.5 MB
+     - 11.2 to 11.3 s
    * - GDS copy
      - H2
-     - 170.7 MB
+     - 168.5 MB
      -
 
 A session time runs from the creation of its log to its last write to the log
 or a view. It is known only where the log was created by the run itself, since
-a rebuild writes over the old log.
+a rebuild writes over the old log. The three corner sessions of the ECO views
+(H3) ran one after another, in 9.3 to 9.6 s each.
 
 Outline and pins
 ----------------
@@ -140,7 +149,8 @@ core lies about 2 um inside it. The block has no pins on the north edge. Signal
 pins are 0.084 x 0.024 um on M4 and 0.024 x 0.084 um on M5, with ``clk``
 0.384 um long. The spans below run from the lower or left edge of the first
 pin to the upper or right edge of the last (H2). The ECO layout keeps every
-pin of the closure layout (``make eco-report``, runs/eco.rst).
+pin of the closure layout (``make eco-report`` and sign-off's ``frozen`` check
+in the recording run of E11).
 
 .. list-table::
    :header-rows: 1
@@ -198,10 +208,10 @@ M9 strap under a pad, 352 for each rail (``signoff/bumps.toml``, written by
      - (15.698, 15.235) um
      - 6 columns x 4 rows
 
-With these sources the recording run of R8 (runs/signoff.rst) reads a static
-drop of 1.27% (8.88 mV) on ``VDD`` and 1.28% (8.98 mV) on ``VSS``, and that of
-E10 1.27% (8.90 mV) and 1.28% (8.98 mV), against the block's limit
-of 3% a rail, and 139.3 mW (E10 139.5 mW) at TT with the workload's activity,
+With these sources the recording run of R11 (runs/signoff.rst) reads a static
+drop of 1.15% (8.04 mV) on ``VDD`` and 1.28% (8.96 mV) on ``VSS``, and that of
+E11 1.15% (8.05 mV) and 1.28% (8.96 mV), against the block's limit
+of 3% a rail, and 138.8 mW (E11 139.0 mW) at TT with the workload's activity,
 of which the memories take 89.6 mW and the clock tree 8.6 mW. The memory power comes from
 the typical-only Liberty, so the power and the drop are estimates. The SoC's
 own drop up to the pads adds to the block's, so the top's budget must leave the
@@ -232,22 +242,24 @@ Clocks
 
 The block's limit is 380 ps of insertion at SS to every flop and memory clock
 pin, with 60 ps of skew. The routed clock report, which starts at the
-``BUFx4_ASAP7_75t_R`` that the constraints put on the port, reads 294.4 to
-339.9 ps and 45.5 ps of skew on R8 (``make clock-routed``, runs/routing.rst) and
-295.8 to 341.6 ps and 45.8 ps on E10 (``make eco-clock-routed``,
-runs/eco.rst). Sign-off measures the tree between the registers of timed paths
-instead, and reads a latency of 320.7 ps and a skew of 32.7 ps on ``clk`` at
-SS, with a clock slew of 34.5 ps, in the recording run of R8, and 321.6 ps and
-32.0 ps on E10.
+``BUFx4_ASAP7_75t_R`` that the constraints put on the port, reads 298.5 to
+342.4 ps and 43.8 ps of skew on R11 (``make clock-routed``) and 299.4 to
+343.5 ps and 44.1 ps on E11 (``make eco-clock-routed``), both in the recording
+run (runs/signoff.rst). Sign-off measures the tree between the registers of
+timed paths instead, and reads a latency of 321.9 ps and a skew of 38.4 ps on
+``clk`` at SS, with a clock slew of 34.4 ps at TT, in the recording run of R11,
+and 322.1 ps and 39.1 ps on E11.
 
 The model carries the tree as clock-tree paths on ``clk`` and ``reg_clk``. The
 table gives them at the rising edge with zero slew at the pin and without
-derate, so on R8 they lie 33 to 38 ps below the routed clock report, which
-counts the port's driver. The least period is the period less the block's worst
-setup slack. At SS on R8 it is 800 ps less the 26.0 ps of the flow's final
-timing report in the recording run, whose 30 worst paths run between flops of
-the aggregation tiles and pass no memory, so that figure does not rest on the
-memory views. At TT and FF, and on E10, the worst path was not looked up.
+derate, so on R11 and E11 they lie 32 to 38 ps below the routed clock report,
+which counts the port's driver. The least period is the period less the block's
+worst setup slack. At SS it is 800 ps less the 22.7 ps (R11) and 9.1 ps (E11)
+of the flow's final timing reports in the recording run, to within 0.1 ps. Both
+worst paths run between flops of the aggregation array
+(``u_agg.left_s_p2[7]`` to tile 3 on R11, ``u_agg.p2[0]`` to tile 4 on E11),
+and none of the 30 paths of either report passes a memory, so these figures do
+not rest on the memory views. At TT and FF the worst path was not looked up.
 
 .. list-table::
    :header-rows: 1
@@ -259,38 +271,38 @@ memory views. At TT and FF, and on E10, the worst path was not looked up.
      - ``clk`` least period
    * - SS
      - H3
-     - 257.7 and 308.9 ps
-     - 69.0 and 78.6 ps
-     - 778.7 ps
+     - 261.7 and 311.0 ps
+     - 66.8 and 76.1 ps
+     - 791.0 ps
    * -
      - H2
-     - 256.5 and 307.4 ps
-     - 68.7 and 74.2 ps
-     - 774.0 ps
+     - 261.0 and 310.0 ps
+     - 66.8 and 72.3 ps
+     - 777.3 ps
    * - TT
      - H3
-     - 192.2 and 231.0 ps
-     - 54.5 and 61.6 ps
-     - 560.6 ps
+     - 195.2 and 234.8 ps
+     - 52.3 and 59.2 ps
+     - 571.8 ps
    * -
      - H2
-     - 191.3 and 229.9 ps
-     - 54.2 and 58.4 ps
-     - 552.3 ps
+     - 194.7 and 234.1 ps
+     - 52.3 and 56.6 ps
+     - 569.4 ps
    * - FF
      - H3
-     - 154.5 and 187.8 ps
-     - 45.8 and 51.5 ps
-     - 450.7 ps
+     - 156.8 and 190.8 ps
+     - 43.8 and 49.3 ps
+     - 459.7 ps
    * -
      - H2
-     - 153.7 and 186.9 ps
-     - 45.3 and 49.0 ps
-     - 441.3 ps
+     - 156.4 and 190.2 ps
+     - 43.5 and 47.2 ps
+     - 458.1 ps
 
 In the block's own latency report of each corner (``ports_SS.txt`` and so on)
 the earliest ``clk`` sink is a memory clock pin, that of
-``u_census.u_line_right`` (H2), so the earliest figure rests in part on
+``u_census.u_line_left`` (H2 and H3), so the earliest figure rests in part on
 the memory views.
 
 The pixel interfaces are single-cycle to neighbours built to the same insertion
@@ -328,7 +340,7 @@ drives 5 fF unless stated.
    * - every port in shift mode
      - both
      - 3.0 ns
-     - as above
+     - as above, but 5 fF on ``in_ready``
 
 The model gives the figures below at the clock pin, with zero slew on the
 clock and on the inputs, the loads above and no derate. A top's timer adds the
@@ -345,76 +357,76 @@ greatest late arc.
      - SS
      - TT
      - FF
-   * - setup of the ``in_*`` inputs (``in_valid``)
+   * - setup of the ``in_*`` inputs (``in_valid``, at TT ``in_data[13]``)
      - H3
-     - 94.8 ps
-     - 57.2 ps
-     - 41.0 ps
+     - 79.9 ps
+     - 44.6 ps
+     - 41.7 ps
    * -
      - H2
-     - 94.0 ps
-     - 56.5 ps
-     - 40.4 ps
+     - 78.2 ps
+     - 45.0 ps
+     - 35.6 ps
    * - hold of the ``in_*`` inputs (``in_data``)
      - H3
-     - 163.9 ps
-     - 130.2 ps
-     - 114.8 ps
+     - 160.5 ps
+     - 128.0 ps
+     - 113.6 ps
    * -
      - H2
-     - 162.5 ps
-     - 129.1 ps
-     - 113.8 ps
+     - 159.8 ps
+     - 127.4 ps
+     - 113.1 ps
    * - setup and hold of ``out_ready``
      - H3
-     - 1.3 and 191.7 ps
-     - -7.1 and 149.2 ps
-     - -5.4 and 125.6 ps
+     - 37.1 and 184.3 ps
+     - 16.5 and 143.6 ps
+     - 9.8 and 122.4 ps
    * -
      - H2
-     - 1.7 and 191.4 ps
-     - -6.8 and 148.9 ps
-     - -5.2 and 125.3 ps
+     - 37.4 and 183.9 ps
+     - 16.8 and 143.3 ps
+     - 9.9 and 122.2 ps
    * - ``clk`` to ``out_*``, 10 fF
      - H3
-     - 423.7 to 543.8 ps
-     - 305.8 to 397.9 ps
-     - 237.9 to 314.9 ps
+     - 410.8 to 517.0 ps
+     - 300.6 to 378.6 ps
+     - 236.8 to 302.3 ps
    * -
      - H2
-     - 423.3 to 542.9 ps
-     - 305.5 to 397.3 ps
-     - 237.6 to 314.4 ps
+     - 410.5 to 514.8 ps
+     - 300.3 to 376.9 ps
+     - 236.7 to 301.1 ps
    * - ``clk`` to ``in_ready``, 4 fF
      - H3
-     - 547.8 to 600.8 ps
-     - 403.1 to 432.3 ps
-     - 316.6 to 340.7 ps
+     - 552.3 to 597.9 ps
+     - 409.6 to 439.9 ps
+     - 322.8 to 349.2 ps
    * -
      - H2
-     - 546.2 to 598.6 ps
-     - 401.9 to 430.8 ps
-     - 315.6 to 339.4 ps
+     - 549.4 to 596.2 ps
+     - 407.6 to 439.0 ps
+     - 321.2 to 348.5 ps
    * - ``reg_clk`` to ``reg_ack``, 5 fF
      - H3
-     - 258.9 to 528.6 ps
-     - 182.9 to 362.4 ps
-     - 138.4 to 266.1 ps
+     - 258.6 to 523.7 ps
+     - 182.9 to 359.2 ps
+     - 137.9 to 263.6 ps
    * -
      - H2
-     - 257.1 to 417.2 ps
-     - 181.6 to 291.2 ps
-     - 137.4 to 218.3 ps
+     - 253.2 to 414.2 ps
+     - 179.0 to 288.6 ps
+     - 135.1 to 215.8 ps
    * - ``reg_clk`` to ``reg_rdata``, 5 fF
      - H3
-     - 231.0 to 315.1 ps
-     - 167.3 to 218.7 ps
-     - 128.9 to 162.7 ps
+     - 233.8 to 312.9 ps
+     - 167.9 to 216.5 ps
+     - 128.9 to 160.6 ps
    * -
      - H2
-     - 229.5 to 308.0 ps
-     - 166.2 to 213.7 ps
-     - 128.2 to 159.2 ps
+     - 237.0 to 312.7 ps
+     - 170.0 to 216.4 ps
+     - 130.4 to 160.6 ps
 
 The setup and hold figures include the block's clock latency, so an input hold
 of about 160 ps at SS is met by a neighbour whose own clock arrives equally
@@ -494,6 +506,9 @@ inverts, because the scan flops have only an inverted output.
    * - Views
      - Chains 0 to 14, on ``clk``
      - Chain 15, on ``reg_clk``
+   * - H3
+     - 1,293 to 1,295 flops each
+     - 152 flops
    * - H2
      - 1,291 or 1,292 flops each
      - 136 flops
@@ -501,10 +516,11 @@ inverts, because the scan flops have only an inverted output.
 In functional mode ``scan_out`` serves no purpose and must not be read. The
 interface defines it as a test-only chain output. In functional mode each bit
 copies the last register of its chain, which changes with the function, is not
-defined by a reset and is not timed. In the recording run of R8 the four-state
-reset run of the routed netlist (``make xsim``) ends with 3 of the 16 bits
-unknown. Because nothing may read it, the functional constraints carry a false
-path to ``scan_out`` (spec.rst, Timing exceptions), and the top must read it
+defined by a reset and is not timed. In the recording run the four-state
+reset run of the routed netlist (``make xsim``, for E11 within ``make
+eco-checks``) ends with 1 of the 16 bits unknown on R11 and 2 on E11. Because
+nothing may read it, the functional constraints carry a false path to
+``scan_out`` (spec.rst, Timing exceptions), and the top must read it
 only in shift mode, for example through a test multiplexer that passes it only
 while ``scan_en`` is high. The false path rests on the interface's definition
 alone. No proof or testbench assertion shows that nothing reads ``scan_out`` in
@@ -524,10 +540,11 @@ The block holds 37 memories, 34 ``fakeram_256x64`` and 3 ``fakeram7_256x32``.
 Their Liberty views are typical only, so every corner uses them with a derate of
 0.90 early and 1.10 late, twice that of the cells. Every figure on a path
 through a memory is therefore an estimate, among them the earliest ``clk`` sink
-of the model and the power and drop figures of sign-off. No port of the tables
-above reaches a memory pin through logic alone (H2, traced in the netlist of
-the views from every timed input and back from every timed output), so the port
-arcs do not rest on the memory views. The GDS holds the memories as empty cells
+of the model, the worst hold slack of both layouts and the power and drop
+figures of sign-off. No port of the tables above reaches a memory pin through
+logic alone (H2, traced in the netlist of the views from every timed input and
+back from every timed output), so the port arcs do not rest on the memory
+views. The GDS holds the memories as empty cells
 of their names, which assembly replaces with the memories' own layout. Sign-off
 takes them as black boxes with their LEF pins.
 
@@ -535,7 +552,7 @@ What the views leave out
 ------------------------
 
 * The model holds no power or leakage, no noise and no shift mode. Its area
-  (40,417.6 um2, H2) is that of the cells and memories, not of the outline.
+  (39,760.5 um2, H2) is that of the cells and memories, not of the outline.
 * The three SPEF files come from the flow's single extraction model, so their
   resistances and capacitances are those of one process corner. Every net has
   the same total capacitance in all three (H2).
@@ -547,9 +564,18 @@ What the views leave out
   reference pin of the port budgets (``at_mean_arrival``). A tool without that
   file needs those lines replaced by a fixed reference pin or latency.
 * The model holds only the port arcs, and the block's own hold margin is thin.
-  The recording runs read a worst hold slack of +8.3 ps at FF on R8 and
-  +5.9 ps on E10. On R8 it lies on a
-  scan-input path in ``warp_blend``, and the ECO stage's own extracted session
-  gives +7.1 ps at FF on E10 (runs/eco.rst). Flat timing of the block inside a
-  top was not run, so how far that margin moves with the top's own parasitics
-  and clock is not known.
+  The recording runs read a worst hold slack of +1.4 ps at FF on R11 and
+  +4.3 ps on E11, in both modes. On both layouts it lies on a data input of the
+  memory ``u_agg.g_tile[0].u_tile.u_mem_up``, launched by a lane flop of the
+  same tile, so it rests on the memory's typical-only view. The flow's own
+  extraction reads +4.3 ps at FF on R11 and +4.4 ps on E11, and the ECO's path
+  trace reads a worst hold slack of 10.2 ps at FF on the 1,406 nets that the
+  change added or lengthened. Flat timing of a block inside a top can read hold
+  worse than the block alone, by 4 to 6 ps in the sign-off command's notes on
+  closing for this kit, which is more than either margin.
+  Flat timing of this block inside a top was not run, so whether its hold is
+  still met there is not known. The top must therefore time the block flat at
+  FF, with the netlist and ``eboli_seam_FF.spef`` of the ECO views, its own
+  clock tree and parasitics and the hold uncertainty of 8 ps. The model has no
+  arcs for such internal ends, and a violation at one of them can be mended
+  only in a new layout of the block.

@@ -4,7 +4,8 @@ Runs
 ``runs.csv`` has one row for each run that decided something, and the records
 in this folder describe those runs: synthesis (S rows), the choice of
 ``SEARCH_RANGE``, placement and the trial tree (P rows), routing (R rows), the
-late change (E rows), the routed clock report (C rows), the whole sign-off
+late change (E rows), the routed clock report (C rows), hold repair
+(``hold.rst``), the whole sign-off
 runs and the release run (``release.rst``). ``signoff.csv`` is written by the sign-off command's recorded runs and
 is not edited. ``excerpts/`` holds short excerpts of the last whole sign-off
 run of each layout (verdicts, slack, clocks, power, drop and the worst paths),

@@ -690,3 +690,68 @@ at SS, through ``net28562`` on the path from ``u_agg.steep_path`` to
 through ``eco_net28043`` from the new flop ``u_agg.p2_band[7]`` to a scan
 input in ``u_agg.g_tile[5]``. The 29 nets without a constrained path are driven
 from ``scan_en``. The sign-off runs of E10 are in runs/signoff.rst.
+
+
+The change on the closure layout R11 (E11)
+------------------------------------------
+
+Release 1.1 changes only the hold repair of the closure flow (runs/hold.rst),
+and the ECO route runs the new mending stage as well. E11 is ``flow/eco.tcl``
+on R11, unchanged otherwise, made in the recording run at commit e44ddc3 (DEF
+559a5b90cbd6).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - E10 on R8
+     - E11 on R11
+   * - added, removed, resized, changed, moved (``make eco-report``)
+     - 844, 81, 85, 5, 212
+     - 872, 84, 60, 5, 173
+   * - outline, pins, memories
+     - unchanged, 198 of 198 pins
+     - unchanged, 198 of 198 pins
+   * - tied inputs folded, unread cells removed
+     - 5, 6
+     - 5, 6
+   * - cells added by netlist, design, setup and hold repair
+     - 275, 98, 354, 13
+     - 274, 106, 397, 10
+   * - setup at SS, hold at SS and FF, flow's extraction
+     - +21.4, +16.9 and +7.1 ps
+     - +9.1, +29.7 and +4.4 ps
+   * - memory-input hold, worst
+     - 9.2 ps
+     - 4.4 ps
+   * - clock sinks, skew over every sink (``make eco-clock-routed``)
+     - 295.8 to 341.6 ps, 45.8 ps
+     - 299.4 to 343.5 ps, 44.1 ps
+   * - constant inputs, unread cells (``make eco-constants``)
+     - 0, 0
+     - 0, 0
+   * - signal wire, centre line (``make eco-wire``)
+     - 944,792 um (+3.11% over R8's 916,273 um)
+     - 946,731 um (+2.81% over R11's 920,871 um)
+   * - wire of new nets, share of the growth
+     - 26,754 um, 93.8%
+     - 24,532 um on 801 nets, 94.9%
+   * - netlist against the patched RTL (``make eco-equiv``)
+     - equivalent
+     - equivalent
+   * - scan shift and four-state reset runs (``make eco-checks``)
+     - pass, 16 chains
+     - pass, 16 chains
+   * - hold cells (``make eco-hold-census``)
+     - 12,912
+     - 3,845
+
+The path trace (``make eco-paths``) takes 1,406 nets that the change added or
+lengthened (801 new, 276 with changed pins, 329 rerouted with the same pins),
+of which 1,373 are timed and none has negative slack. The worst setup slack is
+9.1 ps at SS, through ``_004934_`` (41.8 um) on the path from ``u_agg.p2[0]`` to
+``u_agg.g_tile[4].u_tile.g_left[4].value[9]``, and the worst hold slack
+10.2 ps at FF, through ``_017271_`` from ``u_seam.u_search.energy[1034]`` to a
+scan input in ``u_frame``. Of the 33 nets without a constrained path, 31 are driven
+from ``scan_en`` and two from ``scan_in[12]``. Sign-off
+reads E11 at +18.2 ps of setup and +4.3 ps of hold (runs/signoff.rst).

@@ -499,3 +499,9 @@ has the ``clock_routed`` row, and ``make clock-routed-bad`` spoils the report to
 signoff/pending has 0 rows named clock_routed``). Most of the 1,219 fewer buffers
 come from hold repair after the tree, which added 9,661 cells against 10,670 on
 R7, on a placement that differs from scan stitching on. The sign-off runs of R8 are in runs/signoff.rst.
+
+From R9 on, hold repair uses the library's delay cells with a margin of 5 ps,
+the tree stage orders the scan chains by clock branch, and a stage after the
+clock balance mends hold, slew and load on the extracted routes
+(``15_hold_mend``), so fill is ``16_fill``. runs/hold.rst records the cause and
+the runs R9 to R13; R11 is the closure layout of release 1.1.

@@ -53,3 +53,9 @@ C2,clock estimates against extraction,build/syn 5a2f01d94c8a,84821,19504,,,,,,,,
 R8,routing,build/syn 5a2f01d94c8a,84821,19504,,,61.98,41193,104922,26.0,0.0,7.6,0,0,,339.9,45.5,pass,make route gds from the floorplan with the outline fixed at the frozen die and core and the scan_out stubs removed at stitching; clock balance stage after detailed routing gave 12 buffers at 10 memory clock pins in two rounds (before 188.8 to 339.9 ps and 151.1 ps skew); 0 violations after each round; extracted hold 17.3 ps at SS; memory-input hold 9.8 ps; wire 917199 um; constant and unread-logic check 0 and 0; 3 min 8 s on eight threads; recording sign-off run at 59ed2fa SIGNOFF PASS (27 checks): setup 32.1 ps hold 8.3 ps skew 32.7 ps power 139.3 mW IR drop 1.28%
 E9,ECO through extraction,build/eco/syn,84943,19563,,,,,,,,,,,,,,fail,E8 stage without the memory clock mending on R8; one new reg_clk flop took the net of scan_out[15] behind its port buffer so make eco-report failed on that pin
 E10,ECO through sign-off,build/eco/syn,84943,19563,,,,41280,105685,21.4,0.0,7.1,0,0,,341.6,45.8,pass,E9 with a flop at the end of a chain put ahead of the scan_out buffers; 844 cells added 81 removed 85 resized 5 changed 212 moved; outline pins and memories unchanged; no memory clock mending; memory-input hold 9.2 ps; wire 945744 um (+3.11% centre line); netlist equivalent to the patched RTL; 1485 nets traced with worst setup 21.4 ps at SS and hold 7.1 ps at FF; recording sign-off run at 59ed2fa SIGNOFF PASS (28 checks): setup 31.1 ps hold 5.9 ps skew 32.0 ps power 139.5 mW IR drop 1.28%
+R9,sign-off of slack and electrical,build/syn 5a2f01d94c8a,84821,19504,,,,,,44.4,0.0,6.5,0,,,,,fail,first state not kept in the history: chains ordered by clock branch after the tree; delay cells HB1xp67 to HB4xp67 for hold repair alone; HOLD_SLACK_MARGIN 5 ps; new stage 15_hold_mend; hold repair 3344 cells against 12952 on R8; sign-off --only slack passed (setup 44.4 ps hold 6.5 ps) but electrical failed on one HB1xp67 behind two memory inputs at 351.6 ps slew (limit 320) and check-constants found 33 unread rebuffering inverters
+R10,routing,build/syn 5a2f01d94c8a,84821,19504,,,,,,,,,0,0,,,,fail,second state not kept in the history: mending also repairs slew and load and restitching removes inverters; DEF 206128c2917d; make equiv-routed not equivalent and gate-level band_alone 4 mismatches because the walk back from scan_out moved a buffer that also drove functional loads of the last flop
+R11,routing,build/syn 5a2f01d94c8a,84821,19504,,,66.46,40536,96450,22.7,0.0,4.3,0,0,,342.4,43.8,pass,flow of e029b7d: the walk back from scan_out stops at a net with more than one load; DEF d09ddef9060f; hold repair 2613 cells behind the tree 1457 on the global routes 1 mending (4071 against 12952 on R8); census 3831 hold cells (scan 14 memory 2583 flop 889 logic 293 mixed 52); scan links 18794 one leaf 657 one gate 37 across gates; SLVT 12.6%; wire 921774 um; recording sign-off run at d5556f9 SIGNOFF PASS (28 checks): setup 18.1 ps hold 1.4 ps skew 38.4 ps power 138.8 mW leakage 4.98 mW cell area 15337.6 um2 IR drop 1.28%
+R12,routing,build/syn 5a2f01d94c8a,84821,19504,,,,,97053,28.3,0.0,5.3,0,0,,,,fail,R11 with a BUFx2 beside the launching flop of each restitched scan link of 10 um or more (891 buffers); setup repair behind the tree started at -14.0 ps on 22 ends against -95.9 ps on 727 for R11; hold repair 2635 behind the tree and 1505 on the global routes; the repair on the global routes still swapped to SLVT (13322 cells 13.7%); 603 more cells than R11; not signed off and not kept
+E11,ECO through sign-off,build/eco/syn,84943,19563,,,66.61,40625,97238,9.1,0.0,4.4,0,0,,343.5,44.1,pass,flow/eco.tcl on R11; DEF 559a5b90cbd6; 872 cells added 84 removed 60 resized 5 changed 173 moved; outline pins and memories unchanged; wire +2.81% centre line; netlist equivalent to the patched RTL; 1406 nets traced with worst setup 9.1 ps at SS and hold 10.2 ps at FF; census 3845 hold cells; recording sign-off run at d5556f9 SIGNOFF PASS (29 checks): setup 18.2 ps hold 4.3 ps skew 39.1 ps power 139.0 mW leakage 4.98 mW cell area 15426.2 um2 IR drop 1.28%
+R13,routing,build/syn 5a2f01d94c8a,84821,19504,,,,,96449,22.1,0.0,4.9,0,0,,,,fail,R11 with repair_timing -recover_power 100 after the setup repair on the global routes; the command repaired setup again and took the result back (it cost hold slack); SLVT cells 12108 as on R11; not kept

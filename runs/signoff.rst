@@ -404,3 +404,99 @@ passed ``heights`` from seeds 1, 2 and 3. The run at commit fce7f38 failed
 ``coverage``, because the coverage build of the bench could not compile the
 ``fork`` that first applied the order, and was stopped; commit 59ed2fa applies
 it without one.
+
+
+Closure layout R11 and ECO layout E11
+=====================================
+
+Release 1.1 changes hold repair only (runs/hold.rst). Both layouts were rebuilt
+from the frozen netlist at commit e44ddc3 in a clean clone with an empty build
+folder, and the two recording runs, ``signoff run signoff/eboli_seam.toml
+--record -j 7`` and ``signoff run signoff/eboli_seam_eco.toml --record -j 7``,
+ran side by side in two clones sharing that build folder, each writing its own
+rows of ``runs/signoff.csv``. Both took 45 minutes. The DEF of R11 has the
+SHA-256 d09ddef9060f and that of E11 559a5b90cbd6. ``lock`` passed here, since
+the clones stood beside the locked limits.
+
+.. code-block:: text
+
+   R11:  SIGNOFF PASS eboli_seam: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   E11:  SIGNOFF PASS eboli_seam_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R11
+     - E11
+   * - setup slack, func SS / TT / FF
+     - +18.1 / +122.8 / +177.9 ps
+     - +18.2 / +122.4 / +177.3 ps
+   * - hold slack, func SS / TT / FF
+     - +30.8 / +16.7 / +1.4 ps
+     - +27.5 / +16.7 / +4.3 ps
+   * - setup slack, shift SS
+     - +611.9 ps
+     - +600.4 ps
+   * - clock latency, skew and slew (sign-off's measure)
+     - 321.9, 38.4 and 34.4 ps
+     - 322.1, 39.1 and 34.4 ps
+   * - port skew
+     - 25.4 ps
+     - 25.8 ps
+   * - power (workload, TT)
+     - 138.8 mW, leakage 4.98 mW, memories 89.6 mW, clock 8.6 mW
+     - 139.0 mW, leakage 4.98 mW, memories 89.6 mW, clock 8.6 mW
+   * - static drop, VDD and VSS
+     - 1.15% and 1.28% (8.96 mV)
+     - 1.15% and 1.28% (8.96 mV)
+   * - placed cells, cell area, utilization
+     - 96,450, 15,337.6 um2, 66.46%
+     - 97,238, 15,426.2 um2, 66.61%
+   * - signal wire
+     - 920,871 um
+     - 946,731 um
+   * - coverage, lines and branches
+     - 99.8% and 99.5%
+     - 99.8% and 99.5%
+   * - mutants
+     - 29 of 30 and 17 of 20; survivors 21, 95, 98, 99
+     - 29 of 30 and 17 of 20; the same survivors
+   * - DRC markers of stock rules
+     - 105,007 in 131 of 651 windows, none beyond
+     - 105,848, none beyond
+   * - gate-level runs
+     - 24 of 24
+     - 24 of 24
+   * - frozen: added, removed, resized, moved; nets rerouted
+     -
+     - 872, 84, 65, 173; 1,913
+
+The worst hold end at FF is a memory input on both layouts
+(``u_agg.g_tile[0].u_tile.u_mem_up``), and the worst setup path at SS runs
+from ``out_ready`` to the output queue's head pointer. ``frozen`` counts 65
+resized cells where ``make eco-report`` counts 60 resized and 5 changed.
+
+``rtl`` passed with a note on both layouts. On R11, 2 of 61,275 compare points
+(``u_select.ratio[10]`` and ``[12]``) rest on 64 random runs of 20,000 cycles
+instead of a proof, and on E11 one of 61,452 (``u_select.ratio[10]``).
+``equiv`` proves each final netlist equal to its synthesized netlist at every
+compare point. The project's own ``make equiv-routed`` and ``make eco-equiv``
+prove each routed netlist equal to its RTL from reset, with scan held off and
+an unknown in the RTL taken as any value, so the two points also rest on a
+proof by that path, under those conditions.
+
+``antenna`` is not applicable on either layout: sign-off reports that the kit
+has no antenna rules. No project check stands in for it.
+
+The own checks passed on both layouts in the same clone: the routed clock
+reports (R11 ``clk`` 298.5 to 342.4 ps with 43.8 ps of skew, E11 299.4 to
+343.5 ps with 44.1 ps), the constant and unread-logic check (0 and 0), scan
+shift through all 16 chains and the four-state reset run, the SLVT share
+(12.6% and 12.9%), the supply sources, both equivalence checks, the hand-off
+check (13 of 13 on each set), ``make tall``, the commit-order probe, the
+array-bound proofs and their failing copies, and the ECO's own mutant run (33
+of 44 caught, every survivor examined) and path trace (1,406 nets, worst setup
+9.1 ps at SS, worst hold 10.2 ps at FF). The scan shift and reset runs, which
+take the netlist as it stands and do not rebuild it, ran after the other
+prerequisites, once the layout existed.
