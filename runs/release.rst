@@ -1,13 +1,17 @@
-Release run
-===========
+Release runs
+============
 
-Release 1.0 is commit bab3225, tagged ``v1.0``. Its release run was ``make
-signoff SIGNOFF_FLAGS=--release`` in a clean clone of that commit beside the
-project's locked limits, with an empty build folder and an empty home folder
-(``env -i`` with only ``PATH``, ``HOME``, ``PYTHON_EXE``, ``QT_QPA_PLATFORM``
-and ``TMPDIR`` set). It rebuilt synthesis, both layouts, every own check, the
-hand-off views of both sets and their figures, and ran both whole sign-off runs
-side by side with the release bars. It exited 0 after 57 minutes 25 seconds.
+Release 1.0
+-----------
+
+Release 1.0 is commit bab3225 (the repository holds no tag for it). Its release
+run was ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of that
+commit beside the project's locked limits, with an empty build folder and an
+empty home folder (``env -i`` with only ``PATH``, ``HOME``, ``PYTHON_EXE``,
+``QT_QPA_PLATFORM`` and ``TMPDIR`` set). It rebuilt synthesis, both layouts,
+every own check, the hand-off views of both sets and their figures, and ran
+both whole sign-off runs side by side with the release bars. It exited 0 after
+57 minutes 25 seconds.
 
 .. code-block:: text
 
