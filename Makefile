@@ -144,10 +144,10 @@ ci-routed: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds clock-routed clock-routed-b
 # run gives SIGNOFF_FLAGS=--release, a recording run adds --record
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff tall
+.PHONY: signoff tall tall-bank1 tall-bank1-bad
 signoff: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds $(PNR_LOGS)/clock_report.log clock-routed check-floorplan \
-		check-bump-sources check-cells check-constants scan-sim xsim handoff check-handoff equiv-routed tall commit-order \
-		bounds bounds-bad
+		check-bump-sources check-cells check-constants scan-sim xsim handoff check-handoff equiv-routed tall tall-bank1 \
+		tall-bank1-bad commit-order bounds bounds-bad
 	$(MAKE) --no-print-directory -j2 signoff-closure signoff-eco SIGNOFF_JOBS=7
 	$(MAKE) --no-print-directory handoff-figures
 	$(MAKE) --no-print-directory handoff-figures HANDOFF_FROM=$(ECO_PNR) HANDOFF_DIR=build/handoff/eco
@@ -175,6 +175,21 @@ excerpts: $(call stamped,scripts/signoff_excerpt.py)
 # two frames of one band at the largest height, too long for the sign-off bench
 tall:
 	sh tests/run_tall.sh build/tall
+
+# a band of one cell row, then two frames at the largest height, so that the last frame blends on a seam
+# traced through the last backpointer macro of bank 1; and the same run with that macro's words inverted
+# in a copy of the RTL, which must fail in the last frame
+tall-bank1:
+	sh tests/run_tall.sh build/tall_bank1 tall_bank1
+
+tall-bank1-bad:
+	mkdir -p build
+	status=0; sh tests/run_tall.sh build/tall_bank1_bad tall_bank1 bp7 > build/tall_bank1_bad.txt 2>&1 || status=$$?; \
+	tail -n 3 build/tall_bank1_bad.txt; \
+	grep -v '^- ' build/tall_bank1_bad/run.log | tail -n 3; \
+	test $$status -eq 1 && grep -q '^BENCH FAIL$$' build/tall_bank1_bad.txt \
+		&& grep -q '^stimulus done: 1968128 beats in, 1968128 beats out, [1-9][0-9]* mismatches' build/tall_bank1_bad/run.log \
+		&& test "$$(grep -m 1 '^ERROR at .*output beat' build/tall_bank1_bad/run.log | sed 's/.*output beat \([0-9]*\).*/\1/')" -ge 985088
 
 # the states of the commit handshake that the core resets of the reg_reset run reach, and a run of the
 # commits case, which has no core reset and must fail

@@ -417,6 +417,31 @@ def case_tall():
     return s
 
 
+def case_tall_bank1():
+    s = Stimulus("tall_bank1", "a band of one cell row, then two frames of one band at the largest height; the "
+                 "last blends on the seam of the one before, whose rows 384 to 479 come from the last backpointer "
+                 "macro of bank 1")
+    scene = Scene(np.random.RandomState(703), 3840)
+    second = scene.views([(104, 1904, 40, 1500, 26), (198, 600, 20, 300, 12), (64, 3500, 30, 260, 20)])
+    third = scene.views([(108, 1908, 40, 1500, 26), (196, 600, 20, 300, 12), (68, 3500, 30, 260, 20)])
+    # The short first band takes bank 0, so that the tall band after it writes bank 1 and the bench's stimulus
+    # memory holds all three.
+    s.write("HEIGHT", 1)
+    s.commit()
+    s.beats(plain_band(705, 8), frame=True)
+    s.write("HEIGHT", model.MAX_CELL_ROWS)
+    s.commit()
+    s.beats(second, frame=True)
+    s.beats(third, frame=True)
+    s.drain()
+    s.checks.append(lambda m: check_configs(m, [{"height": 1}, {"height": model.MAX_CELL_ROWS},
+                                                {"height": model.MAX_CELL_ROWS}]))
+    s.checks.append(lambda m: check_seams(m, [False, False, True]))
+    s.checks.append(lambda m: check_seam_matters(m, 2, third))
+    s.checks.append(lambda m: check_low_seam_matters(m, 2, third, 384))
+    return s
+
+
 CASES = {
     "workload": case_workload,
     "stalls": case_stalls,
@@ -675,14 +700,15 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("names", nargs="*", help="cases to generate (all short cases by default)")
     parser.add_argument("--out", type=pathlib.Path, default=ROOT / "tests" / "cases")
-    parser.add_argument("--tall", action="store_true", help="also generate the 480-cell-row case")
+    parser.add_argument("--tall", action="store_true", help="also generate the 480-cell-row cases")
     parser.add_argument("--tall-out", type=pathlib.Path, default=ROOT / "build" / "model" / "cases",
-                        help="folder for the tall case, which is too large to commit")
+                        help="folder for the tall cases, which are too large to commit")
     args = parser.parse_args()
 
     cases = dict(CASES)
     if args.tall:
         cases["tall"] = case_tall
+        cases["tall_bank1"] = case_tall_bank1
     names = args.names or list(cases)
     unknown = [n for n in names if n not in cases]
     if unknown:
@@ -693,7 +719,7 @@ def main():
     print(f"{'case':<16} {'beats':>7} {'outputs':>7} {'bands':>5} {'model s':>8} {'MB':>6}  left min")
     for name in names:
         try:
-            out = args.tall_out if name == "tall" else args.out
+            out = args.tall_out if name.startswith("tall") else args.out
             m, elapsed, size = generate(name, cases[name], out)
         except (CaseError, model.RangeError) as error:
             print(f"{name:<16} FAILED: {error}")
