@@ -134,10 +134,12 @@ ci-layout: count equiv check-floorplan check-floorplan-bad
 	$(MAKE) equiv-routed
 	$(MAKE) ci-routed
 	$(MAKE) eco-checks
+	$(MAKE) eco-scan-out-timing
 	$(MAKE) eco-equiv
 
 ci-routed: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds clock-routed clock-routed-bad check-bump-sources check-bump-sources-bad \
-		check-cells check-cells-bad check-constants check-constants-bad scan-sim scan-sim-bad xsim xsim-bad
+		check-cells check-cells-bad check-constants check-constants-bad scan-sim scan-sim-bad xsim xsim-bad \
+		scan-out-timing scan-out-timing-bad
 	signoff run signoff/$(TOP).toml --only $(CI_ROUTED) --out $(CI_DIR)/routed -j 4
 
 # every stage from a clean checkout, the whole sign-off run and the project's own checks; a release
@@ -146,8 +148,8 @@ SIGNOFF_FLAGS ?=
 
 .PHONY: signoff tall tall-bank1 tall-bank1-bad
 signoff: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds $(PNR_LOGS)/clock_report.log clock-routed check-floorplan \
-		check-bump-sources check-cells check-constants scan-sim xsim handoff check-handoff equiv-routed tall tall-bank1 \
-		tall-bank1-bad commit-order bounds bounds-bad
+		check-bump-sources check-cells check-constants scan-sim xsim scan-out-timing scan-out-timing-bad handoff \
+		check-handoff equiv-routed tall tall-bank1 tall-bank1-bad commit-order bounds bounds-bad
 	$(MAKE) --no-print-directory -j2 signoff-closure signoff-eco SIGNOFF_JOBS=7
 	$(MAKE) --no-print-directory handoff-figures
 	$(MAKE) --no-print-directory handoff-figures HANDOFF_FROM=$(ECO_PNR) HANDOFF_DIR=build/handoff/eco

@@ -610,7 +610,12 @@ safe.
    * - ``func``: false path to ``scan_out``
      - a test-only output, not read in functional mode
        (doc/interface.rst); timed in ``shift`` against 3.0 ns
-     - the interface definition; sign-off ``slack`` in ``shift``
+     - the interface definition; sign-off ``slack`` in ``shift``; and
+       ``make scan-out-timing`` and ``make eco-scan-out-timing``, which time
+       the routed layouts in functional mode without this exception, with the
+       0 ps output delay that the constraints give each ``scan_out`` port, and
+       fail unless every port meets setup at SS and hold at SS and FF
+       (``make scan-out-timing-bad`` fails at 790 ps)
    * - ``func``: 800 ps bound and no hold check from ``rst_n`` and
        ``reg_rst_n``
      - asynchronous assertion into a two-flop synchronizer, whose release is

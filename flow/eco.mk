@@ -171,7 +171,7 @@ eco-equiv: $(ECO_PNR)/final.v $(ECO_NETLIST)
 eco-handoff: $(ECO_PNR)/final.odb $(ECO_PNR)/final.gds
 	$(MAKE) --no-print-directory handoff check-handoff HANDOFF_FROM=$(ECO_PNR) HANDOFF_DIR=build/handoff/eco
 
-eco-signoff: eco-checks eco-equiv eco-handoff $(ECO_DIR)/design.json
+eco-signoff: eco-checks eco-scan-out-timing eco-equiv eco-handoff $(ECO_DIR)/design.json
 	signoff run signoff/$(TOP)_eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
 
 # hold cells by the class of the pins they feed, and the scan links at FF
@@ -187,3 +187,42 @@ $(PNR_REPORTS)/hold_census/hold_census.txt $(ECO_PNR)/reports/hold_census/hold_c
 	HOLD_DATABASE=$*/final.odb HOLD_SPEF=$*/final.spef HOLD_OUT=$(dir $@) $(HOLD_CENSUS) \
 		> $*/logs/hold_census.log 2>&1 || { tail -20 $*/logs/hold_census.log; exit 1; }
 	cat $@
+
+# functional-mode timing of the paths to scan_out that func.sdc declares false, at SS and FF, on both
+# layouts; and a run at SS with the clk ports' output delay raised to 790 ps, which must fail
+SCAN_OUT_TIMING = NUM_CORES=4 $(ROUTER_RUN) scripts/scan_out_timing.tcl
+SCAN_OUT_CORNERS := SS FF
+
+.PHONY: scan-out-timing eco-scan-out-timing scan-out-timing-bad
+
+define scan_out_rules
+$(1)/reports/scan_out/%.txt: $(1)/final.odb $(call stamped,scripts/scan_out_timing.tcl $(FUNC_SDC))
+	mkdir -p $$(dir $$@)
+	SCAN_OUT_DATABASE=$(1)/final.odb SCAN_OUT_SPEF=$(1)/final.spef SCAN_OUT_CORNER=$$* SCAN_OUT_REPORT=$$@ \
+		SDC_FILE=$(FUNC_SDC) $$(SCAN_OUT_TIMING) \
+		> $(1)/logs/scan_out_$$*.log 2>&1 || { tail -20 $(1)/logs/scan_out_$$*.log; exit 1; }
+	test -s $$@
+endef
+$(eval $(call scan_out_rules,$(PNR_DIR)))
+$(eval $(call scan_out_rules,$(ECO_PNR)))
+
+SCAN_OUT_JUDGE = for report in $(1); do sed -n '2,19p' $$report; tail -n 1 $$report; done; \
+	for report in $(1); do tail -n 1 $$report | grep -q '^PASS ' || exit 1; done
+
+scan-out-timing: $(foreach corner,$(SCAN_OUT_CORNERS),$(PNR_REPORTS)/scan_out/$(corner).txt)
+	@$(call SCAN_OUT_JUDGE,$^)
+
+eco-scan-out-timing: $(foreach corner,$(SCAN_OUT_CORNERS),$(ECO_PNR)/reports/scan_out/$(corner).txt)
+	@$(call SCAN_OUT_JUDGE,$^)
+
+$(PNR_REPORTS)/scan_out_bad/SS.txt: $(PNR_DIR)/final.odb $(call stamped,scripts/scan_out_timing.tcl $(FUNC_SDC))
+	mkdir -p $(dir $@)
+	SCAN_OUT_DATABASE=$(PNR_DIR)/final.odb SCAN_OUT_SPEF=$(PNR_DIR)/final.spef SCAN_OUT_CORNER=SS SCAN_OUT_REPORT=$@ \
+		SCAN_OUT_BAD=1 SDC_FILE=$(FUNC_SDC) $(SCAN_OUT_TIMING) \
+		> $(PNR_LOGS)/scan_out_bad.log 2>&1 || { tail -20 $(PNR_LOGS)/scan_out_bad.log; exit 1; }
+	test -s $@
+
+scan-out-timing-bad: $(PNR_REPORTS)/scan_out_bad/SS.txt
+	sed -n '2,19p' $<
+	tail -n 1 $<
+	tail -n 1 $< | grep -q '^FAIL 15 of 32 checks'
