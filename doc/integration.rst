@@ -524,8 +524,14 @@ nothing may read it, the functional constraints carry a false path to
 only in shift mode, for example through a test multiplexer that passes it only
 while ``scan_en`` is high. The false path rests on the interface's definition
 alone. No proof or testbench assertion shows that nothing reads ``scan_out`` in
-functional mode, and the same paths are timed only in shift mode, against
-3.0 ns.
+functional mode. The paths are timed by sign-off only in shift mode, against
+3.0 ns. ``make scan-out-timing`` and ``make eco-scan-out-timing`` also time them
+in functional mode without the false path, at SS and FF: with the 0 ps output
+delay of the functional constraints, every port meets setup at SS and hold at
+SS and FF on both layouts, worst setup +211.7 ps (R11) and worst hold +67.3 ps
+(E11, FF) (runs/signoff.rst, Checks added after release 1.1). A top that
+captured ``scan_out`` on ``clk`` in functional mode with those budgets would
+meet setup and hold, but the value that it captured would still be undefined.
 
 The model is of functional mode, where ``scan_en`` and ``scan_in`` carry no
 arcs. ``scan_out`` still has clock-to-output arcs in it (H2), because the

@@ -500,3 +500,53 @@ of 44 caught, every survivor examined) and path trace (1,406 nets, worst setup
 9.1 ps at SS, worst hold 10.2 ps at FF). The scan shift and reset runs, which
 take the netlist as it stands and do not rebuild it, ran after the other
 prerequisites, once the layout existed.
+
+Checks added after release 1.1
+------------------------------
+
+Two own checks were added at commit 52b4c48. Neither changes the RTL, the
+constraints, the flow or a layout. Both ran at that commit on the build of the
+release run of 4c25688, whose layouts are R11 and E11 (DEFs d09ddef9060f and
+559a5b90cbd6, unchanged by the run). Only the new targets and ``make tall``
+were run there.
+
+Functional-mode timing of the ``scan_out`` paths (``make scan-out-timing``,
+``make eco-scan-out-timing``, ``scripts/scan_out_timing.tcl``). Each layout is
+timed one corner a session on its extracted wires, with a run-time copy of
+constraints/func.sdc from which only the false path to ``scan_out`` is
+removed. Each port then keeps its 0 ps output delay on its own clock, at the
+mean clock arrival. All 32 checks of each corner passed on both layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Worst setup, SS
+     - Worst hold, SS
+     - Worst hold, FF
+   * - R11
+     - +211.7 ps (``scan_out[12]``)
+     - +156.1 ps
+     - +69.1 ps
+   * - E11
+     - +216.9 ps
+     - +164.1 ps
+     - +67.3 ps
+
+``scan_out[15]`` on ``reg_clk`` has over 4.5 ns of setup slack. With the output
+delay of the 15 ``clk`` ports raised to 790 ps (``make scan-out-timing-bad``),
+the check failed as it must: ``FAIL 15 of 32 checks``, worst setup -578.3 ps.
+TT was not run. So the exception removes no failing check from the
+functional-mode timing of either layout at these corners. What it declares,
+that nothing reads ``scan_out`` in functional mode, is still the interface's
+definition.
+
+The long run ``tall_bank1`` (``make tall-bank1``, tests/cases/README.rst) is a
+band of one cell row, then two frames at 480 cell rows, 1,968,128 beats. Its
+last frame blends on a seam traced through bank 1. It passed with 0
+mismatches, in 27 s of run. ``make tall-bank1-bad`` inverts every word read
+from ``u_seam.g_bp[7]`` in a copy of the RTL. That run failed as it must:
+884,844 mismatches, the first at output beat 985,089, the last frame's second
+beat. The same fault in ``make tall`` (``tests/run_tall.sh build/tall_bp7 tall
+bp7``) passed with 0 mismatches, so before this run no check saw that macro.
+``make tall`` itself passed again (0 mismatches, 28 s).
