@@ -311,9 +311,10 @@ open. They leave reset before the first slot.
        transfer is restarted. The shadow registers keep their values.
    * - ``reg_rst_n`` alone
      - the shadow registers and ``STATUS`` take their reset values and
-       ``reg_ack`` stays low while the domain is in reset. A commit already taken
-       by the core stays in force; one not yet taken is dropped. The core is not
-       disturbed.
+       ``reg_ack`` stays low from the third ``reg_clk`` edge after the pin falls
+       until the reset ends. A commit already taken by the core stays in force,
+       and so does one acknowledged in the first cycles of the reset (below);
+       one not yet taken is dropped. The core is not disturbed.
 
 At power-up both resets are low, and ``rst_n`` must stay low until ``reg_rst_n``
 has been low for at least four ``reg_clk`` cycles. The register domain's reset
@@ -324,11 +325,34 @@ request as a commit of unknown settings. A gate-level run of the synthesized
 netlist from a random start did so when the core reset ended after 10 ``clk``
 cycles: its first band ran at a height of 19 cell rows instead of 480.
 
-Because the reset passes the synchronizer, a port can still transfer in the
-first three cycles of its clock after the reset pin falls; from then on until the
-reset ends none does. A core reset that falls after the register side has seen
-the acknowledge of a commit leaves that commit complete on the register side but
-returns the core to the defaults, so software commits again after a core reset.
+Because the reset passes the synchronizer, the edges below are counted from
+the first edge of the domain's clock at which the synchronizer takes the low
+pin (edge 1). The synchronized reset is asserted from edge 2, and the registers
+take their reset values at edge 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Last transfer after the pin falls
+   * - pixel input and output
+     - a beat can transfer at edges 1 and 2; ``in_ready`` and ``out_valid`` are
+       low from edge 2 on
+   * - register port
+     - a request is sampled at edges 1 and 2 and acknowledged in the cycle that
+       follows, so ``reg_ack`` can be high up to edge 3; no request is sampled
+       from edge 3 on
+
+An access that the register port acknowledges in the cycle after edge 2 has
+been carried out: a read returns the value of that cycle, a shadow-register
+write stands until the reset clears it at edge 3, and a ``COMMIT`` with go set
+is taken by the core, unless the core is in reset too, and comes into force at
+the next band start, also one that starts while ``reg_rst_n`` is still low.
+From edge 3 until the reset ends no port samples a request or transfers.
+
+A core reset that falls after the register side has seen the acknowledge of a
+commit leaves that commit complete on the register side but returns the core to
+the defaults, so software commits again after a core reset.
 
 Two kinds of register keep their values through a reset, because the other
 side may still be sampling them: the held payload of each handshake
@@ -341,7 +365,9 @@ output beat is in the output buffer.
 
 No port accepts a transfer while the logic behind it is in reset: ``in_ready``
 is low during a core reset, and ``reg_ack`` is low during a register-domain
-reset. The first access after a reset ends is handled normally.
+reset from edge 3 on, because the acknowledge before it belongs to an access
+sampled before the reset was asserted. The first access after a reset ends is
+handled normally.
 
 Orders that are free or fixed
 -----------------------------

@@ -183,7 +183,8 @@ module reg_port
 
   assign reg_rdata = {rdata_high, 7'd0, rdata_low};
 
-  // the acknowledge register still holds its last value in the first reset cycle
-  assign reg_ack = ack & ~rst;
+  // An access sampled at the edge at which the reset takes hold has already been carried
+  // out, so its acknowledge shows in the first reset cycle and is cleared at the next edge.
+  assign reg_ack = ack;
 
 endmodule
