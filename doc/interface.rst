@@ -146,9 +146,10 @@ and markers are held while ``out_valid`` is high and ``out_ready`` low.
 A band is 256 x 8 Hc beats. Every input beat gives exactly one output beat, in
 the same order. After a band's last input beat the block takes no input until
 the band's last output beat is in the output buffer and the band's traceback has
-ended. The flush takes 548 slots at D = 56, and the traceback ends at most
-2 Hc + 16 slots after the band's last cell row (976 slots at Hc = 480). The last
-band of a frame therefore leaves completely without further input.
+ended. The flush takes LAT slots (spec.rst, Flush), 548 at D = 56. With
+``out_ready`` high, the next band's first beat can be taken at most
+LAT + 2 Hc + 16 slots after the band's last input beat. The last band of a frame
+therefore leaves completely without further input.
 
 Framing errors
 ~~~~~~~~~~~~~~
@@ -282,7 +283,8 @@ takes the same values.
 ``STATUS`` returns by the same handshake in the other direction: the core holds
 a snapshot and raises its request, the register side takes it and acknowledges,
 and the core takes a new snapshot once the acknowledge has fallen. ``STATUS``
-is therefore at most about six ``reg_clk`` cycles old. Bit 0 is computed on the
+is renewed about every six ``reg_clk`` cycles and is at most about ten
+``reg_clk`` cycles old when a read returns it. Bit 0 is computed on the
 register side.
 
 Resets
@@ -309,12 +311,16 @@ open. They leave reset before the first slot.
        core is in reset and for two cycles after ``rst_n`` rises. A commit open at
        the reset completes when its request is still high afterwards; a status
        transfer is restarted. The shadow registers keep their values.
+       ``STATUS`` keeps its last snapshot while the core is in reset and returns
+       the reset state from about ten ``reg_clk`` cycles after ``rst_n`` rises.
    * - ``reg_rst_n`` alone
      - the shadow registers and ``STATUS`` take their reset values and
        ``reg_ack`` stays low from the third ``reg_clk`` edge after the pin falls
        until the reset ends. A commit already taken by the core stays in force,
        and so does one acknowledged in the first cycles of the reset (below);
-       one not yet taken is dropped. The core is not disturbed.
+       one not yet taken is dropped. The core is not disturbed. Until about
+       ten ``reg_clk`` cycles after ``reg_rst_n`` rises, ``STATUS`` reads 0 or
+       a snapshot that the core took before the rise.
 
 At power-up both resets are low, and ``rst_n`` must stay low until ``reg_rst_n``
 has been low for at least four ``reg_clk`` cycles. The register domain's reset
@@ -376,5 +382,10 @@ Orders that are free or fixed
   either the old or the new snapshot.
 * A commit and a band start in the same core cycle: the commit is captured
   after the band start, so it applies from the following band.
+* A ``COMMIT`` write and a band start: the core takes the payload within four
+  ``clk`` cycles of the ``reg_clk`` edge at which ``reg_ack`` rises. A band whose
+  first beat is taken after the host has seen ``reg_ack`` runs on the new
+  settings. One that starts between the request and then runs wholly on the
+  old or wholly on the new settings.
 * Traceback writes and seam lookups share the seam store without conflict:
   lookups read in cycle A and the traceback writes in cycle B.

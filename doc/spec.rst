@@ -286,7 +286,11 @@ on slots.
 
 A slot starts only if the output buffer (four beats) can take the beat that the
 slot may deliver. Between the first and last beats of a band the core accepts
-whenever ``in_valid`` is high and the buffer has room.
+whenever ``in_valid`` is high and the buffer has room, as ``in_ready`` shows
+it. ``in_ready`` is registered: it is high in a phase-0 cycle when, in the
+cycle before, the buffer held at most three beats counting the beat that the
+slot in progress will still push, so a beat that leaves at the end of that
+cycle makes room from the next slot on.
 
 Flush
 ~~~~~
@@ -297,19 +301,18 @@ input beat the core therefore runs flush slots, with ``in_ready`` low, until the
 band's last output beat is in the output buffer. A flush slot is processed as an
 input beat beyond the band, whose pixels the census masks. The count is the
 pipeline latency ``LAT`` in slots, from the input beat of pixel k (in raster
-order) to the slot in which output beat k enters the buffer:
-
-* 2 rows and 2 columns of census lag: 514 slots;
-* the census, aggregation and selection stages: ``LAT_CENSUS + LAT_MATCH``;
-* the warp's look-ahead of D/2 columns and its own stages: ``LAT_WARP``.
+order) to the slot in which output beat k enters the buffer.
+LAT = 514 + LAT_CENSUS + LAT_MATCH + LAT_WARP slots, with
+LAT_CENSUS + LAT_MATCH = 18 and LAT_WARP = max(0, D/2 - 21) + 9: 541 slots for
+D = 32 to 40, 548 at 56 and 560 at 80.
 
 LAT is fixed for a given D by the RTL package (``eboli_pkg``) and the warp's
-parameters. At D = 56 it is 548 slots (514 + 18 + 16), 0.06% of a full-height
-band.
+parameters.
 
 The first beat of the next band is accepted only after the flush has ended and
-the previous band's traceback has finished (at most 2 Hc + 16 slots after its
-last cell row). Bands therefore never share the pipeline, and a traceback never
+the previous band's traceback has finished. With ``out_ready`` high, the next
+band's first beat can be taken at most LAT + 2 Hc + 16 slots after the band's
+last input beat. Bands therefore never share the pipeline, and a traceback never
 writes the seam store entries of the band being blended. The two backpointer
 banks still alternate by band, as the memory map gives them, although with this
 wait no traceback overlaps the writes of the next band. The wait costs at most
