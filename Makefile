@@ -125,7 +125,7 @@ ci-function: $(ECO_DIR)/design.json
 		|| { cat $(CI_DIR)/eco_seam_cost.log; exit 1; }
 	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench --out $(CI_DIR)/eco-function -j 4
 	$(MAKE) --no-print-directory eco-mutants eco-mutants-bad
-	$(MAKE) --no-print-directory commit-order commit-order-bad
+	$(MAKE) --no-print-directory commit-order commit-order-bad reg-reset-bad
 	$(MAKE) --no-print-directory bounds bounds-bad
 
 ci-layout: count equiv check-floorplan check-floorplan-bad
@@ -149,7 +149,7 @@ SIGNOFF_FLAGS ?=
 .PHONY: signoff tall tall-bank1 tall-bank1-bad
 signoff: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds $(PNR_LOGS)/clock_report.log clock-routed check-floorplan \
 		check-bump-sources check-cells check-constants scan-sim xsim scan-out-timing scan-out-timing-bad handoff \
-		check-handoff equiv-routed tall tall-bank1 tall-bank1-bad commit-order bounds bounds-bad
+		check-handoff equiv-routed tall tall-bank1 tall-bank1-bad reg-reset-bad commit-order bounds bounds-bad
 	$(MAKE) --no-print-directory -j2 signoff-closure signoff-eco SIGNOFF_JOBS=7
 	$(MAKE) --no-print-directory handoff-figures
 	$(MAKE) --no-print-directory handoff-figures HANDOFF_FROM=$(ECO_PNR) HANDOFF_DIR=build/handoff/eco
@@ -192,6 +192,18 @@ tall-bank1-bad:
 	test $$status -eq 1 && grep -q '^BENCH FAIL$$' build/tall_bank1_bad.txt \
 		&& grep -q '^stimulus done: 1968128 beats in, 1968128 beats out, [1-9][0-9]* mismatches' build/tall_bank1_bad/run.log \
 		&& test "$$(grep -m 1 '^ERROR at .*output beat' build/tall_bank1_bad/run.log | sed 's/.*output beat \([0-9]*\).*/\1/')" -ge 985088
+
+# the reg_reset run with reg_ack masked by the register domain's reset in a copy of the RTL, which must
+# miss the acknowledge of the COMMIT write sampled as the reset takes hold
+.PHONY: reg-reset-bad
+reg-reset-bad:
+	mkdir -p build
+	status=0; sh tests/run_tall.sh build/reg_reset_bad reg_reset ack_mask > build/reg_reset_bad.txt 2>&1 || status=$$?; \
+	tail -n 3 build/reg_reset_bad.txt; \
+	grep -m 1 'reg_ack of a COMMIT raised after edge 1' build/reg_reset_bad/run.log || true; \
+	test $$status -eq 1 && grep -q '^BENCH FAIL$$' build/reg_reset_bad.txt \
+		&& grep -q '^ERROR at .*reg_ack of a COMMIT raised after edge 1 of a register reset came at edge' build/reg_reset_bad/run.log \
+		&& grep -q '[1-9][0-9]* output mismatches' build/reg_reset_bad/run.log
 
 # the states of the commit handshake that the core resets of the reg_reset run reach, and a run of the
 # commits case, which has no core reset and must fail

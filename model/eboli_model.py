@@ -479,7 +479,10 @@ class Model:
         self.resets += 1
         self.reset_core()
 
-    def reg_reset(self):
+    # a COMMIT acknowledged in the first cycle of the reset reaches the core with the shadow values
+    def reg_reset(self, commit=False):
+        if commit:
+            self.pending = self.shadow
         self.shadow = DEFAULTS
 
     def run(self, words):
@@ -497,7 +500,7 @@ class Model:
             elif op == OP_CORE_RESET:
                 self.core_reset()
             elif op == OP_REG_RESET:
-                self.reg_reset()
+                self.reg_reset((word >> 8) & 1)
             elif op == OP_END:
                 break
             else:

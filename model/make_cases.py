@@ -36,8 +36,10 @@ class Stimulus:
     def core_reset(self, cycles=0):
         self.words.append((model.OP_CORE_RESET << 60) | cycles)
 
-    def reg_reset(self, cycles=0):
-        self.words.append((model.OP_REG_RESET << 60) | cycles)
+    # with commit, a COMMIT write is raised in the cycle after the reset's first edge, and the beats that
+    # follow start while the reset is low
+    def reg_reset(self, cycles=0, commit=False):
+        self.words.append((model.OP_REG_RESET << 60) | (int(commit) << 8) | cycles)
 
     def beats(self, pixels, frame=True, band=True, start=0, stop=None, markers=None):
         flat = pixels.ravel()
@@ -335,7 +337,8 @@ def case_core_reset(odd):
 
 def case_reg_reset():
     s = Stimulus("reg_reset", "register-domain resets in mid-band after one and after two commits; the settings "
-                 "in force stay, a commit after the second reset carries only what was written since")
+                 "in force stay, a commit after the second reset carries only what was written since; a commit "
+                 "acknowledged in the first cycle of a third reset reaches the band that starts during it")
     s.write("HEIGHT", 1)
     s.write("P2", 40)
     s.write("FEATHER", 2)
@@ -367,19 +370,35 @@ def case_reg_reset():
     last = plain_band(506, 8)
     s.beats(last, frame=False)
     s.drain()
+
+    # a commit acknowledged in the first cycle of a third reset stands, and a band starts during that reset
+    for register, value in HELD_SETTINGS.items():
+        s.write(register, value)
+    s.reg_reset(cycles=7, commit=True)
+    during = plain_band(507, 8)
+    s.beats(during, frame=True)
+    after = plain_band(508, 8)
+    s.beats(after, frame=False)
+    s.drain()
     kept = dict(height=1, p2=40, feather=2)
     fresh = dict(model.DEFAULTS.__dict__, height=1)
     written = dict(fresh, **{field(register): value for register, value in RESET_SETTINGS.items()})
     dropped = {field(register): value for register, value in DROPPED_SETTINGS.items()}
-    s.checks.append(lambda m: check_configs(m, [kept, kept, kept, fresh, fresh, written]))
-    s.checks.append(lambda m: check_seams(m, [False, False, False, False, True, True]))
+    held = dict(written, **{field(register): value for register, value in HELD_SETTINGS.items()})
+    s.checks.append(lambda m: check_configs(m, [kept, kept, kept, fresh, fresh, written, held, held]))
+    s.checks.append(lambda m: check_seams(m, [False, False, False, False, True, True, True, True]))
     s.checks.append(lambda m: check_settings_show(m, 5, last, fresh, dropped))
+    s.checks.append(lambda m: check_reset_commit(m, 6, during, written))
+    s.checks.append(lambda m: check_reset_commit(m, 7, after, written))
     return s
 
 
 # written before the second register-domain reset, which must drop them, and after it
 DROPPED_SETTINGS = {"P2": 20, "FEATHER": 0}
 RESET_SETTINGS = {"P1": 14, "UNIQUENESS": 9, "RAMP": 4}
+
+# written before the third register-domain reset and committed in its first cycle
+HELD_SETTINGS = {"P1": 22, "RAMP": 1}
 
 
 def case_errors():
@@ -528,6 +547,19 @@ def check_settings_show(m, sequence, pixels, before, dropped):
                if getattr(band.cfg, key) != value]
     for what, fields in others:
         other, _, _, _ = model.run_band(pixels, dataclasses.replace(band.cfg, **fields), band.seam_column, m.d)
+        differ = int(np.count_nonzero(other != words))
+        require(differ > 0, f"band {sequence} is the same with {what}")
+
+
+# The band's output would change if the commit in the first cycle of a register-domain reset were dropped, and
+# if a second commit after the reset carried the reset values (at the band's height, so that the beats fit).
+def check_reset_commit(m, sequence, pixels, before):
+    band = m.bands[sequence]
+    words, _, _, _ = model.run_band(pixels, band.cfg, band.seam_column, m.d)
+    others = [("the settings before the commit", dataclasses.replace(band.cfg, **before)),
+              ("the reset values", dataclasses.replace(model.DEFAULTS, height=band.cfg.height))]
+    for what, cfg in others:
+        other, _, _, _ = model.run_band(pixels, cfg, band.seam_column, m.d)
         differ = int(np.count_nonzero(other != words))
         require(differ > 0, f"band {sequence} is the same with {what}")
 

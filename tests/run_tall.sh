@@ -1,9 +1,11 @@
 #!/bin/sh
-# The long runs at the largest band height, whose cases are too large to commit.
+# The long runs at the largest band height, whose cases are too large to commit, and runs of a
+# committed case on a faulty copy of the RTL.
 #   tests/run_tall.sh [OUT] [CASE] [FAULT]
-# CASE is tall (two frames, the default) or tall_bank1 (three frames). FAULT, if given, names a fault put
-# into a copy of the RTL under OUT; the run must then fail:
-#   bp7   every word read from backpointer macro 7 (the last macro of bank 1) comes back inverted
+# CASE is tall (two frames, the default), tall_bank1 (three frames) or a case of tests/cases. FAULT, if
+# given, names a fault put into a copy of the RTL under OUT; the run must then fail:
+#   bp7        every word read from backpointer macro 7 (the last macro of bank 1) comes back inverted
+#   ack_mask   reg_ack masked with the register domain's synchronized reset
 set -e
 cd "$(dirname "$0")/.."
 out=${1:-build/tall}
@@ -12,7 +14,13 @@ fault=${3:-}
 mkdir -p "$out"
 
 # case
-python3 model/make_cases.py --tall "$name" --tall-out "$out/cases"
+case $name in
+  tall*)
+    python3 model/make_cases.py --tall "$name" --tall-out "$out/cases"
+    cases=$out/cases
+    ;;
+  *) cases=tests/cases ;;
+esac
 
 # RTL, with the fault in a copy
 rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -27,6 +35,13 @@ case $fault in
     cmp -s rtl/seam_dp.sv "$out/rtl/seam_dp.sv" && { echo "FAIL the fault changed nothing"; exit 1; }
     rtl=$(echo "$rtl" | sed "s|rtl/seam_dp.sv|$out/rtl/seam_dp.sv|")
     ;;
+  ack_mask)
+    mkdir -p "$out/rtl"
+    [ "$(grep -c -x -F '  assign reg_ack = ack;' rtl/reg_port.sv)" = 1 ] || { echo "FAIL the acknowledge line is not in rtl/reg_port.sv"; exit 1; }
+    sed 's/^  assign reg_ack = ack;$/  assign reg_ack = ack \& ~rst;/' rtl/reg_port.sv > "$out/rtl/reg_port.sv"
+    cmp -s rtl/reg_port.sv "$out/rtl/reg_port.sv" && { echo "FAIL the fault changed nothing"; exit 1; }
+    rtl=$(echo "$rtl" | sed "s|rtl/reg_port.sv|$out/rtl/reg_port.sv|")
+    ;;
   *) echo "FAIL unknown fault $fault"; exit 1 ;;
 esac
 
@@ -36,7 +51,7 @@ verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j 4 --top-module ebo
 
 # run
 start=$(date +%s)
-"$out/obj/sim" +test="$name" +case="$out/cases/$name" +period_ns=0.8 > "$out/run.log" 2>&1 || true
+"$out/obj/sim" +test="$name" +case="$cases/$name" +period_ns=0.8 > "$out/run.log" 2>&1 || true
 echo "run took $(($(date +%s) - start)) s, log in $out/run.log"
 
 # the simulator adds its own lines after the bench's last one; they start with "- "
