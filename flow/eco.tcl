@@ -149,6 +149,7 @@ set fold_rules {
   {AO32 B2 0}  {AND3x1 {A A1 B A2 C A3}}
   {OA211 B 1}  {OA21x2 {A1 A1 A2 A2 B C}}
   {OA222 B1 1} {OA22x2 {A1 A1 A2 A2 B1 C1 B2 C2}}
+  {OA222 C1 1} {OA22x2 {A1 A1 A2 A2 B1 B1 B2 B2}}
 }
 set folds {}
 foreach inst [[block] getInsts] {
