@@ -4,9 +4,10 @@ read_scenes $::env(MEND_FROM)
 
 # Hold is repaired before routing on estimated wires, and the routed wires of some ends, the
 # memory inputs most, read slower on extraction, as do the slews behind some delay cells. On
-# the extracted routes, slew and load are repaired and ends under the mending margin take
-# delay cells. New and resized cells are placed legally with every other cell locked, and
-# their nets are routed again incrementally.
+# the extracted routes, slew and load are repaired, setup is repaired where the worst slack at
+# SS lies under its margin, and ends under the hold margin take delay cells. New and resized
+# cells are placed legally with every other cell locked, and their nets are routed again
+# incrementally.
 proc extract {} {
   extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
   write_spef $::reports/hold_mend.spef
@@ -46,19 +47,25 @@ slack_summary $summary "extracted, before mending"
 set margin $::env(HOLD_MEND_MARGIN)
 set ends [missing $margin]
 set limits [limit_violations]
+set setup_margin $::env(SETUP_MEND_MARGIN)
+set setup_short [expr {[worst_slack -max -scene slow] < $setup_margin}]
 set report [open $summary a]
 puts $report "ends under the mending margin of $margin ps: $ends"
 puts $report "slew and capacitance violations: $limits"
+puts $report "setup at SS under the mending margin of $setup_margin ps: [expr {$setup_short ? "yes" : "no"}]"
 puts $report [memory_hold]
 close $report
 
-if {$ends || $limits} {
+if {$ends || $limits || $setup_short} {
   set before {}
   foreach inst [[block] getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
   }
   global_route -start_incremental
   repair_design
+  if {$setup_short} {
+    eco_repair_setup $setup_margin
+  }
   with_delay_cells {
     eco_repair_hold $margin
   }

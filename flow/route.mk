@@ -12,6 +12,10 @@ $(PNR_DIR)/%: export HOLD_DELAY_CELLS := $(foreach size,1 2 3 4,HB$(size)xp67_AS
 # Hold mending on the extracted routes. Sign-off's extraction read R8's ends at FF up to
 # 4.05 ps worse than the flow's own, so ends under 4 ps are mended (runs/hold.rst).
 $(PNR_DIR)/%: export HOLD_MEND_MARGIN := 4
+
+# Setup is mended there too when the worst setup slack at SS lies under 5 ps, since sign-off read
+# R11's worst setup 4.6 ps worse than the flow's final report (runs/signoff.rst).
+$(PNR_DIR)/%: export SETUP_MEND_MARGIN := 5
 $(PNR_DIR)/%: export MEND_FROM := 14_clock_balance
 $(PNR_DIR)/%: export ECO_HOOKS := $(ECO_HOOKS)
 
