@@ -10,7 +10,7 @@ import sys
 
 SEQUENTIAL = re.compile(r"^(SDF|DFF|DHL|DLL|ICG)")
 MEMORY = re.compile(r"^fakeram")
-BUFFER = re.compile(r"^(BUF|INV|HB)")
+BUFFER = re.compile(r"^(BUF|INV|CKINV|HB)")
 
 
 class Unreadable(Exception):
