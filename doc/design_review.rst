@@ -57,7 +57,8 @@ First review
      - Sources on the M9 straps under each 16 um bump pad, a grid sized for
        3 W/mm2, clocks gated on idle macros.
      - the ir check of the recorded whole sign-off run (runs/signoff.rst):
-       1.28% on VSS, fed at 24 bump pads a rail (``signoff/bumps.toml``)
+       1.58% on VSS, fed at 24 bump pads a rail (``signoff/bumps.toml``), with
+       the specification's memory power added to every macro
    * - DR-5
      - A commit applied at a band start reached pixels of the previous band still
        in the pipeline and its traceback.

@@ -5,8 +5,8 @@ eboli-seam integration notes
 205.470 um on ASAP7 with 37 SRAM macros inside. Its signal pins lie on the
 west, east and south edges, its supplies are the straps of its own M8 and M9
 mesh, and it is timed at SS, TT and FF in functional mode. The block to
-integrate is the ECO layout E11 of release 1.1, which carries the late change
-(the register ``GRAD_THRESHOLD``) and replaces E10 of release 1.0. The sign-off
+integrate is the ECO layout E14 of release 1.2, which carries the late change
+(the register ``GRAD_THRESHOLD``) and replaces E11 of release 1.1. The sign-off
 state of both layouts is given in the README.
 
 Layouts and views
@@ -23,27 +23,25 @@ The views are written twice, from two routed databases.
      - Views
      - Written by
    * - closure
-     - R11 (runs/hold.rst)
+     - R14 (runs/signoff.rst)
      - ``build/pnr/final.odb``
      - ``build/handoff/closure/``
      - ``make handoff check-handoff``
    * - ECO
-     - E11 (runs/signoff.rst)
+     - E14 (runs/signoff.rst)
      - ``build/pnr/eco/final.odb``
      - ``build/handoff/eco/``
      - ``make eco-handoff``
 
-R11 is the frozen design, routed by the closure scripts, with its SRAM clock
-pins balanced on extracted wires after detailed routing
-(``flow/clock_balance.tcl``). A further stage then mends hold, slew and load on
-the extracted routes (``flow/hold_mend.tcl``). R11 differs from R8, the closure
-layout of release 1.0, in hold repair only. The scan chains are ordered again
-by clock branch after the clock tree, hold repair may use the library's RVT
-delay cells ``HB1xp67`` to ``HB4xp67``, and the hold margin is 5 ps instead of
-10 ps. Outline, pins, memories and their placement, power grid and clock tree
-structure are those of R8. E11 is R11 with the late change made by
-``flow/eco.tcl`` on its routed database. Outline, pins, pin order and macro
-placement are those of R11. The ECO views are the ones to integrate. The closure
+R14 is the frozen design with the register-port mend of release 1.2, routed
+by the closure scripts, with its SRAM clock pins balanced on extracted wires
+after detailed routing (``flow/clock_balance.tcl``). A further stage then mends
+hold, slew and load on the extracted routes, and setup where its worst slack at
+SS lies under 5 ps (``flow/hold_mend.tcl``). Outline, pins, memories and their
+placement, power grid and clock tree settings are those of R11, the closure
+layout of release 1.1. E14 is R14 with the late change made by ``flow/eco.tcl``
+on its routed database. Outline, pins, pin order and macro placement are those
+of R14. The ECO views are the ones to integrate. The closure
 views describe the block without the threshold register, and are kept for
 comparison.
 
@@ -107,10 +105,11 @@ compare the two sets with each other. Sign-off's ``frozen`` check compares the
 ECO layout's outline, pins and pin order with those of the closure layout.
 
 Figures marked H2 come from the closure views and those marked H3 from the ECO
-views that ``make handoff`` and ``make eco-handoff`` wrote at commit e44ddc3 in
-a clean clone with an empty build folder, in the recording run of R11 and E11,
-from the DEFs d09ddef9060f (R11) and 559a5b90cbd6 (E11). runs/release.rst gives
-the SHA-256 of each view and of both manifests as the release run wrote them.
+views that ``make handoff`` and ``make eco-handoff`` wrote at commit 6c3a969 in
+a clean clone with an empty build folder, in the recording run of R14 and E14,
+from the DEFs 8954a04963dd (R14) and a1f46a2b7c28 (E14). The figures were read
+from them at commit 28eb41b. runs/release.rst gives the SHA-256 of each view
+and of both manifests as the release run wrote them.
 ``make handoff-figures`` (``scripts/handoff_figures.py``) reads the figures
 from the views and from the session logs, and writes them to ``figures.txt``
 beside the logs; with ``HANDOFF_FROM=build/pnr/eco
@@ -125,21 +124,21 @@ HANDOFF_DIR=build/handoff/eco`` it reads the ECO views.
      - Session
    * - abstract, netlist and constraints
      - H2
-     - LEF 36.4 kB, netlist 13.3 MB, SDC 4.4 and 4.3 kB
-     - 0.9 s
-   * - each corner (side by side, four threads each)
+     - LEF 36.4 kB, netlist 13.2 MB, SDC 4.4 and 4.3 kB
+     - 0.8 s
+   * - each corner
      - H2
-     - Liberty 402.8 to 409.5 kB, SPEF 137.5 MB
-     - 11.2 to 11.3 s
+     - Liberty 408.8 to 414.4 kB, SPEF 135.7 MB
+     - 11.2 to 12.6 s
    * - GDS copy
      - H2
-     - 168.5 MB
+     - 170.7 MB
      -
 
 A session time runs from the creation of its log to its last write to the log
 or a view. It is known only where the log was created by the run itself, since
 a rebuild writes over the old log. The three corner sessions of the ECO views
-(H3) ran one after another, in 9.3 to 9.6 s each.
+(H3) took 12.1 to 14.1 s each.
 
 Outline and pins
 ----------------
@@ -150,7 +149,7 @@ pins are 0.084 x 0.024 um on M4 and 0.024 x 0.084 um on M5, with ``clk``
 0.384 um long. The spans below run from the lower or left edge of the first
 pin to the upper or right edge of the last (H2). The ECO layout keeps every
 pin of the closure layout (``make eco-report`` and sign-off's ``frozen`` check
-in the recording run of E11).
+in the recording run of E14).
 
 .. list-table::
    :header-rows: 1
@@ -208,12 +207,15 @@ M9 strap under a pad, 352 for each rail (``signoff/bumps.toml``, written by
      - (15.698, 15.235) um
      - 6 columns x 4 rows
 
-With these sources the recording run of R11 (runs/signoff.rst) reads a static
-drop of 1.15% (8.04 mV) on ``VDD`` and 1.28% (8.96 mV) on ``VSS``, and that of
-E11 1.15% (8.05 mV) and 1.28% (8.96 mV), against the block's limit
-of 3% a rail, and 138.8 mW (E11 139.0 mW) at TT with the workload's activity,
-of which the memories take 89.6 mW and the clock tree 8.6 mW. The memory power comes from
-the typical-only Liberty, so the power and the drop are estimates. The SoC's
+The analysis counts each memory at the power of its typical-only Liberty with
+the workload's activity, plus the specification's estimate of 1.5 mW for every
+256x64 memory and 1.0 mW for every 256x32 memory. With these sources the
+recording run of R14 (runs/signoff.rst) reads a static drop of 1.41% (9.85 mV)
+on ``VDD`` and 1.58% (11.0 mV) on ``VSS``, and that of E14 1.41% (9.88 mV) and
+1.58% (11.0 mV), against the block's limit of 3% a rail, and 191.5 mW (E14
+191.7 mW) at TT, of which the memories take 143.6 mW (89.6 mW from the Liberty
+and 54.0 mW added) and the clock tree 8.6 mW. The power and the drop are
+estimates. The SoC's
 own drop up to the pads adds to the block's, so the top's budget must leave the
 block its share, and another pad plan needs a new analysis.
 
@@ -242,24 +244,26 @@ Clocks
 
 The block's limit is 380 ps of insertion at SS to every flop and memory clock
 pin, with 60 ps of skew. The routed clock report, which starts at the
-``BUFx4_ASAP7_75t_R`` that the constraints put on the port, reads 298.5 to
-342.4 ps and 43.8 ps of skew on R11 (``make clock-routed``) and 299.4 to
-343.5 ps and 44.1 ps on E11 (``make eco-clock-routed``), both in the recording
+``BUFx4_ASAP7_75t_R`` that the constraints put on the port, reads 300.4 to
+344.9 ps and 44.5 ps of skew on R14 (``make clock-routed``) and 301.8 to
+346.7 ps and 44.9 ps on E14 (``make eco-clock-routed``), both in the recording
 run (runs/signoff.rst). Sign-off measures the tree between the registers of
-timed paths instead, and reads a latency of 321.9 ps and a skew of 38.4 ps on
-``clk`` at SS, with a clock slew of 34.4 ps at TT, in the recording run of R11,
-and 322.1 ps and 39.1 ps on E11.
+timed paths instead, and reads a latency of 321.1 ps and a skew of 34.7 ps on
+``clk`` at SS, with a clock slew of 34.5 ps at TT, in the recording run of R14,
+and 321.8 ps and 35.4 ps on E14.
 
 The model carries the tree as clock-tree paths on ``clk`` and ``reg_clk``. The
 table gives them at the rising edge with zero slew at the pin and without
-derate, so on R11 and E11 they lie 32 to 38 ps below the routed clock report,
+derate, so on R14 and E14 they lie 29 to 34 ps below the routed clock report,
 which counts the port's driver. The least period is the period less the block's
-worst setup slack. At SS it is 800 ps less the 22.7 ps (R11) and 9.1 ps (E11)
-of the flow's final timing reports in the recording run, to within 0.1 ps. Both
-worst paths run between flops of the aggregation array
-(``u_agg.left_s_p2[7]`` to tile 3 on R11, ``u_agg.p2[0]`` to tile 4 on E11),
-and none of the 30 paths of either report passes a memory, so these figures do
-not rest on the memory views. At TT and FF the worst path was not looked up.
+worst setup slack. At SS it is 800 ps less the 18.3 ps (R14) and 6.9 ps (E14)
+of the flow's final timing reports in the recording run, to within 0.1 ps. The
+worst path of R14 runs in the warp unit (``u_warp.warp_right_fraction[3]`` to
+``u_warp.u_sample_right_y.product_high[10]``), that of E14 through the late
+change's logic in the aggregation array (``u_agg.p2_band[1]`` to
+``u_agg.g_root[2].least_p2_q[3]``), and none of the 30 paths of either report
+passes a memory, so these figures do not rest on the memory views. At TT and FF
+the worst path was not looked up.
 
 .. list-table::
    :header-rows: 1
@@ -271,39 +275,39 @@ not rest on the memory views. At TT and FF the worst path was not looked up.
      - ``clk`` least period
    * - SS
      - H3
-     - 261.7 and 311.0 ps
-     - 66.8 and 76.1 ps
-     - 791.0 ps
+     - 267.7 and 317.5 ps
+     - 70.0 and 79.6 ps
+     - 793.1 ps
    * -
      - H2
-     - 261.0 and 310.0 ps
-     - 66.8 and 72.3 ps
-     - 777.3 ps
+     - 266.7 and 316.1 ps
+     - 70.1 and 75.4 ps
+     - 781.7 ps
    * - TT
      - H3
-     - 195.2 and 234.8 ps
-     - 52.3 and 59.2 ps
-     - 571.8 ps
+     - 198.1 and 237.7 ps
+     - 53.2 and 60.4 ps
+     - 571.5 ps
    * -
      - H2
-     - 194.7 and 234.1 ps
-     - 52.3 and 56.6 ps
-     - 569.4 ps
+     - 197.3 and 237.2 ps
+     - 53.3 and 57.5 ps
+     - 547.7 ps
    * - FF
      - H3
-     - 156.8 and 190.8 ps
-     - 43.8 and 49.3 ps
-     - 459.7 ps
+     - 157.7 and 192.3 ps
+     - 43.7 and 49.5 ps
+     - 474.5 ps
    * -
      - H2
-     - 156.4 and 190.2 ps
-     - 43.5 and 47.2 ps
-     - 458.1 ps
+     - 157.1 and 192.0 ps
+     - 43.7 and 47.3 ps
+     - 435.6 ps
 
 In the block's own latency report of each corner (``ports_SS.txt`` and so on)
 the earliest ``clk`` sink is a memory clock pin, that of
-``u_census.u_line_left`` (H2 and H3), so the earliest figure rests in part on
-the memory views.
+``u_agg.g_tile[6].u_tile.u_mem_ur`` (H2 and H3), so the earliest figure rests
+in part on the memory views.
 
 The pixel interfaces are single-cycle to neighbours built to the same insertion
 delay, so the top's tree must deliver ``clk`` to this block and to both
@@ -357,79 +361,79 @@ greatest late arc.
      - SS
      - TT
      - FF
-   * - setup of the ``in_*`` inputs (``in_valid``, at TT ``in_data[13]``)
+   * - setup of the ``in_*`` inputs (``in_valid``)
      - H3
-     - 79.9 ps
-     - 44.6 ps
-     - 41.7 ps
+     - 102.4 ps
+     - 61.1 ps
+     - 44.7 ps
    * -
      - H2
-     - 78.2 ps
-     - 45.0 ps
-     - 35.6 ps
+     - 107.2 ps
+     - 66.2 ps
+     - 50.1 ps
    * - hold of the ``in_*`` inputs (``in_data``)
      - H3
-     - 160.5 ps
-     - 128.0 ps
-     - 113.6 ps
+     - 178.0 ps
+     - 141.4 ps
+     - 119.9 ps
    * -
      - H2
-     - 159.8 ps
-     - 127.4 ps
-     - 113.1 ps
+     - 178.4 ps
+     - 143.2 ps
+     - 120.2 ps
    * - setup and hold of ``out_ready``
      - H3
-     - 37.1 and 184.3 ps
-     - 16.5 and 143.6 ps
-     - 9.8 and 122.4 ps
+     - 31.9 and 194.5 ps
+     - 11.7 and 150.1 ps
+     - 5.8 and 123.9 ps
    * -
      - H2
-     - 37.4 and 183.9 ps
-     - 16.8 and 143.3 ps
-     - 9.9 and 122.2 ps
+     - 32.1 and 194.3 ps
+     - 11.8 and 150.0 ps
+     - 5.9 and 123.8 ps
    * - ``clk`` to ``out_*``, 10 fF
      - H3
-     - 410.8 to 517.0 ps
-     - 300.6 to 378.6 ps
-     - 236.8 to 302.3 ps
+     - 407.5 to 514.3 ps
+     - 294.8 to 375.7 ps
+     - 230.3 to 295.6 ps
    * -
      - H2
-     - 410.5 to 514.8 ps
-     - 300.3 to 376.9 ps
-     - 236.7 to 301.1 ps
+     - 407.3 to 512.4 ps
+     - 294.6 to 374.4 ps
+     - 230.2 to 294.6 ps
    * - ``clk`` to ``in_ready``, 4 fF
      - H3
-     - 552.3 to 597.9 ps
-     - 409.6 to 439.9 ps
-     - 322.8 to 349.2 ps
+     - 554.1 to 598.6 ps
+     - 402.6 to 432.3 ps
+     - 312.1 to 335.9 ps
    * -
      - H2
-     - 549.4 to 596.2 ps
-     - 407.6 to 439.0 ps
-     - 321.2 to 348.5 ps
+     - 548.5 to 592.3 ps
+     - 398.2 to 427.6 ps
+     - 308.9 to 332.4 ps
    * - ``reg_clk`` to ``reg_ack``, 5 fF
      - H3
-     - 258.6 to 523.7 ps
-     - 182.9 to 359.2 ps
-     - 137.9 to 263.6 ps
+     - 249.1 to 268.8 ps
+     - 177.3 to 187.2 ps
+     - 134.7 to 141.3 ps
    * -
      - H2
-     - 253.2 to 414.2 ps
-     - 179.0 to 288.6 ps
-     - 135.1 to 215.8 ps
+     - 250.5 to 270.4 ps
+     - 178.2 to 188.2 ps
+     - 135.5 to 142.0 ps
    * - ``reg_clk`` to ``reg_rdata``, 5 fF
      - H3
-     - 233.8 to 312.9 ps
-     - 167.9 to 216.5 ps
-     - 128.9 to 160.6 ps
+     - 191.8 to 296.3 ps
+     - 137.3 to 205.2 ps
+     - 105.3 to 151.9 ps
    * -
      - H2
-     - 237.0 to 312.7 ps
-     - 170.0 to 216.4 ps
-     - 130.4 to 160.6 ps
+     - 191.8 to 307.0 ps
+     - 137.3 to 211.1 ps
+     - 105.3 to 156.0 ps
 
 The setup and hold figures include the block's clock latency, so an input hold
-of about 160 ps at SS is met by a neighbour whose own clock arrives equally
+of about 180 ps at SS is met by a neighbour whose own clock arrives equally
 late. The figures were not compared here with the block's own port paths,
 which the sessions time with the driver on the clock port and the derates
 (``ports_SS.txt`` and so on).
@@ -456,7 +460,11 @@ The register port is a request and acknowledge handshake on ``reg_clk`` with a
 12-bit byte address and 32-bit data. The host holds ``reg_req`` and its payload
 until the one-cycle ``reg_ack``. The register map, the commit of a
 configuration and the effect of each reset are given in the interface
-description (interface.rst). The unread inputs ``reg_addr[1:0]`` and
+description (interface.rst). A request that the port samples in the first two
+``reg_clk`` cycles after ``reg_rst_n`` falls is still carried out and
+acknowledged, the last in the first cycle of the synchronized reset, and a
+``COMMIT`` among them comes into force at the next band start (interface.rst,
+Resets). The unread inputs ``reg_addr[1:0]`` and
 ``reg_wdata[31:9]`` and the constant outputs ``reg_rdata[15:9]`` have no arcs in
 the model (H2).
 
@@ -507,7 +515,7 @@ inverts, because the scan flops have only an inverted output.
      - Chains 0 to 14, on ``clk``
      - Chain 15, on ``reg_clk``
    * - H3
-     - 1,293 to 1,295 flops each
+     - 1,292 to 1,295 flops each
      - 152 flops
    * - H2
      - 1,291 or 1,292 flops each
@@ -517,8 +525,8 @@ In functional mode ``scan_out`` serves no purpose and must not be read. The
 interface defines it as a test-only chain output. In functional mode each bit
 copies the last register of its chain, which changes with the function, is not
 defined by a reset and is not timed. In the recording run the four-state
-reset run of the routed netlist (``make xsim``, for E11 within ``make
-eco-checks``) ends with 1 of the 16 bits unknown on R11 and 2 on E11. Because
+reset run of the routed netlist (``make xsim``, for E14 within ``make
+eco-checks``) ends with 1 of the 16 bits unknown on R14 and 1 on E14. Because
 nothing may read it, the functional constraints carry a false path to
 ``scan_out`` (spec.rst, Timing exceptions), and the top must read it
 only in shift mode, for example through a test multiplexer that passes it only
@@ -528,8 +536,8 @@ functional mode. The paths are timed by sign-off only in shift mode, against
 3.0 ns. ``make scan-out-timing`` and ``make eco-scan-out-timing`` also time them
 in functional mode without the false path, at SS and FF: with the 0 ps output
 delay of the functional constraints, every port meets setup at SS and hold at
-SS and FF on both layouts, worst setup +211.7 ps (R11) and worst hold +67.3 ps
-(E11, FF) (runs/signoff.rst, Checks added after release 1.1). A top that
+SS and FF on both layouts, worst setup +230.1 ps (E14) and worst hold +49.9 ps
+(E14, FF) (runs/signoff.rst, Closure layout R14 and ECO layout E14). A top that
 captured ``scan_out`` on ``clk`` in functional mode with those budgets would
 meet setup and hold, but the value that it captured would still be undefined.
 
@@ -546,8 +554,7 @@ The block holds 37 memories, 34 ``fakeram_256x64`` and 3 ``fakeram7_256x32``.
 Their Liberty views are typical only, so every corner uses them with a derate of
 0.90 early and 1.10 late, twice that of the cells. Every figure on a path
 through a memory is therefore an estimate, among them the earliest ``clk`` sink
-of the model, the worst hold slack of both layouts and the power and drop
-figures of sign-off. No port of the tables above reaches a memory pin through
+of the model and the power and drop figures of sign-off. No port of the tables above reaches a memory pin through
 logic alone (H2, traced in the netlist of the views from every timed input and
 back from every timed output), so the port arcs do not rest on the memory
 views. The GDS holds the memories as empty cells
@@ -558,7 +565,7 @@ What the views leave out
 ------------------------
 
 * The model holds no power or leakage, no noise and no shift mode. Its area
-  (39,760.5 um2, H2) is that of the cells and memories, not of the outline.
+  (39,683.2 um2, H2) is that of the cells and memories, not of the outline.
 * The three SPEF files come from the flow's single extraction model, so their
   resistances and capacitances are those of one process corner. Every net has
   the same total capacitance in all three (H2).
@@ -570,15 +577,16 @@ What the views leave out
   reference pin of the port budgets (``at_mean_arrival``). A tool without that
   file needs those lines replaced by a fixed reference pin or latency.
 * The model holds only the port arcs, and the block's own hold margin is thin.
-  The recording runs read a worst hold slack of +1.4 ps at FF on R11 and
-  +4.3 ps on E11, in both modes. On both layouts it lies on a data input of the
-  memory ``u_agg.g_tile[0].u_tile.u_mem_up``, launched by a lane flop of the
-  same tile, so it rests on the memory's typical-only view. The flow's own
-  extraction reads +4.3 ps at FF on R11 and +4.4 ps on E11, and the ECO's path
-  trace reads a worst hold slack of 10.2 ps at FF on the 1,406 nets that the
-  change added or lengthened. Flat timing of a block inside a top can read hold
-  worse than the block alone, by 4 to 6 ps in the sign-off command's notes on
-  closing for this kit, which is more than either margin.
+  The recording runs read a worst hold slack of +9.0 ps at FF on R14 and
+  +3.9 ps on E14, in both modes. On E14 it lies on the scan input of
+  ``u_census.cen_grad[0]``, launched by ``u_agg.threshold[7]``, a link that the
+  late change's stitching added, and on R14 on a scan link inside aggregation
+  tile 0. The flow's own extraction reads +8.9 ps at FF on R14 and +6.5 ps on
+  E14, and the ECO's path trace reads a worst hold slack of 6.5 ps at FF on the
+  1,532 nets that the change added or lengthened. Flat timing of a block inside
+  a top can read hold worse than the block alone, by 4 to 6 ps in the sign-off
+  command's notes on closing for this kit, which is more than the margin of
+  E14.
   Flat timing of this block inside a top was not run, so whether its hold is
   still met there is not known. The top must therefore time the block flat at
   FF, with the netlist and ``eboli_seam_FF.spef`` of the ECO views, its own

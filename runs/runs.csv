@@ -59,3 +59,6 @@ R11,routing,build/syn 5a2f01d94c8a,84821,19504,,,66.46,40536,96450,22.7,0.0,4.3,
 R12,routing,build/syn 5a2f01d94c8a,84821,19504,,,,,97053,28.3,0.0,5.3,0,0,,,,fail,R11 with a BUFx2 beside the launching flop of each restitched scan link of 10 um or more (891 buffers); setup repair behind the tree started at -14.0 ps on 22 ends against -95.9 ps on 727 for R11; hold repair 2635 behind the tree and 1505 on the global routes; the repair on the global routes still swapped to SLVT (13322 cells 13.7%); 603 more cells than R11; not signed off and not kept
 E11,ECO through sign-off,build/eco/syn,84943,19563,,,66.61,40625,97238,9.1,0.0,4.4,0,0,,343.5,44.1,pass,flow/eco.tcl on R11; DEF 559a5b90cbd6; 872 cells added 84 removed 60 resized 5 changed 173 moved; outline pins and memories unchanged; wire +2.81% centre line; netlist equivalent to the patched RTL; 1406 nets traced with worst setup 9.1 ps at SS and hold 10.2 ps at FF; census 3845 hold cells; recording sign-off run at d5556f9 SIGNOFF PASS (29 checks): setup 18.2 ps hold 4.3 ps skew 39.1 ps power 139.0 mW leakage 4.98 mW cell area 15426.2 um2 IR drop 1.28%
 R13,routing,build/syn 5a2f01d94c8a,84821,19504,,,,,96449,22.1,0.0,4.9,0,0,,,,fail,R11 with repair_timing -recover_power 100 after the setup repair on the global routes; the command repaired setup again and took the result back (it cost hold slack); SLVT cells 12108 as on R11; not kept
+S7,synthesis and equivalence,build/syn a7ae67ba3249,84742,19504,,,,,,11,,,,,,,,pass,D = 56 with the register-port mend (reg_ack = ack); 37 macros and 50 clock gates; area 37290.4 um2 by the synthesis count; the synthesis estimate meets 800 ps with 11 ps to spare; proved equal to the RTL
+R14,routing,build/syn a7ae67ba3249,84779,19504,,,66.34,40459,95963,18.3,0.0,8.9,0,0,,344.9,44.5,pass,flow of 6c3a969 on S7; DEF 8954a04963dd; detailed placement 26.5 ps; hold repair 2908 cells behind the tree 1184 on the global routes 0 mending; census 3938 hold cells; SLVT 8.1%; setup mending not triggered; recording sign-off run at 6c3a969 SIGNOFF PASS (28 checks): setup 21.6 ps hold 9.0 ps skew 34.7 ps power 191.5 mW with the specification's memory power leakage 4.93 mW cell area 15260.2 um2 IR drop VSS 1.58% VDD 1.41%
+E14,ECO through sign-off,build/eco/syn,84535,19563,,,66.47,40544,96696,6.9,0.0,6.5,0,0,,346.7,44.9,pass,flow/eco.tcl on R14 with the OA222 C1 fold (d33ab01); the first state ended at -4.8 ps setup at SS and the mending stage's setup repair (6c3a969) resized one cell; DEF a1f46a2b7c28; 816 cells added 83 removed 59 resized 3 changed 251 moved; wire +2.72% centre line; netlist equivalent to the patched RTL; 1532 nets traced with worst setup 6.9 ps at SS and hold 6.5 ps at FF; census 3944 hold cells; recording sign-off run at 6c3a969 SIGNOFF PASS (29 checks): setup 21.9 ps hold 3.9 ps skew 35.4 ps power 191.7 mW leakage 4.93 mW cell area 15344.9 um2 IR drop VSS 1.58% VDD 1.41%

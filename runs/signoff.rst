@@ -550,3 +550,187 @@ from ``u_seam.g_bp[7]`` in a copy of the RTL. That run failed as it must:
 beat. The same fault in ``make tall`` (``tests/run_tall.sh build/tall_bp7 tall
 bp7``) passed with 0 mismatches, so before this run no check saw that macro.
 ``make tall`` itself passed again (0 mismatches, 28 s).
+
+
+Closure layout R14 and ECO layout E14
+=====================================
+
+The register port carried out a request that it sampled at the ``reg_clk``
+edge at which its synchronized reset is asserted, but masked that access's
+acknowledge with the reset. A ``COMMIT`` write sampled there raised the commit
+request for one ``reg_clk`` period, which the core took as pending settings,
+while the host, still holding its request, was acknowledged only after the
+reset and so opened a second commit of the shadow registers' reset values.
+``reg_ack`` is now the acknowledge register itself (commit 01fc915), and the
+``reg_reset`` run of the bench has a third register-domain reset with a
+``COMMIT`` write raised after its first edge and a band that starts during it
+(commit 4534501). On the old port that run fails: the acknowledge came at edge
+11 instead of by edge 3, and the eighth band gave 1,137 mismatches.
+``make reg-reset-bad`` repeats that failure on a copy of the RTL.
+
+The mend changes the netlist, so both layouts were made again by the closure
+and ECO scripts from the new synthesis (S7). On the new database the late
+change's netlist update ties input C1 of one OA222 high, which the ECO stage's
+fold rules did not cover (commit d33ab01), and the late change ended at
+-4.8 ps of setup at SS on one end, ``u_agg.p2_band[1]`` to
+``u_agg.g_root[2].least_p2_q[3]``, launched from a clock leaf 47.5 ps later
+than the capture. The mending stage now repairs setup on the extracted routes
+when the worst slack at SS lies under 5 ps (commit 6c3a969). It resized one
+cell and left +6.9 ps in the flow's report. The closure layout, at +18.3 ps,
+does not trigger it.
+
+The drop analysis now adds the memory power that the specification assumes,
+1.5 mW for every 256x64 and 1.0 mW for every 256x32 memory, on top of the
+Liberty's own (the ``[power]`` table of the locked limits). The Liberty charges
+a memory only for the edges at its clock pin, so the eight backpointer banks
+and the three seam stores, which run behind clock gates, were counted at about
+0.13 mW each before.
+
+Both layouts were built at commit 6c3a969 in a clean clone with an empty build
+folder, and ``make signoff SIGNOFF_FLAGS=--record`` ran both whole sign-off
+runs side by side (``-j 7`` each, 65 minutes with the prerequisites that the
+build had not yet made). The DEF of R14 has the SHA-256 8954a04963dd and that
+of E14 a1f46a2b7c28, the same as a build of the same commit in another folder.
+The run then stopped at the hand-off figures, because the chain walk of
+``scripts/handoff_figures.py`` did not follow the ``CKINVDCx20`` that repair
+put between ``scan_in[14]`` and its first flop on R14. With that cell followed
+(commit 28eb41b) both sets of figures were written in the same build.
+
+.. code-block:: text
+
+   R14:  SIGNOFF PASS eboli_seam: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   E14:  SIGNOFF PASS eboli_seam_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R11
+     - R14
+     - E11
+     - E14
+   * - cells at synthesis
+     - 84,784
+     - 84,742
+     - 84,906
+     - 84,498
+   * - setup slack, func SS / TT / FF
+     - +18.1 / +122.8 / +177.9 ps
+     - +21.6 / +127.2 / +182.2 ps
+     - +18.2 / +122.4 / +177.3 ps
+     - +21.9 / +127.2 / +182.4 ps
+   * - hold slack, func SS / TT / FF
+     - +30.8 / +16.7 / +1.4 ps
+     - +27.8 / +16.3 / +9.0 ps
+     - +27.5 / +16.7 / +4.3 ps
+     - +22.9 / +14.8 / +3.9 ps
+   * - setup slack, shift SS
+     - +611.9 ps
+     - +551.8 ps
+     - +600.4 ps
+     - +546.2 ps
+   * - clock latency, skew and slew (sign-off's measure)
+     - 321.9, 38.4, 34.4 ps
+     - 321.1, 34.7, 34.5 ps
+     - 322.1, 39.1, 34.4 ps
+     - 321.8, 35.4, 34.5 ps
+   * - power (workload, TT)
+     - 138.8 mW
+     - 191.5 mW
+     - 139.0 mW
+     - 191.7 mW
+   * - memories, leakage, clock
+     - 89.6, 4.98, 8.6 mW
+     - 143.6, 4.93, 8.6 mW
+     - 89.6, 4.98, 8.6 mW
+     - 143.6, 4.93, 8.6 mW
+   * - static drop, VDD and VSS
+     - 1.15% and 1.28%
+     - 1.41% and 1.58% (11.0 mV)
+     - 1.15% and 1.28%
+     - 1.41% and 1.58% (11.0 mV)
+   * - placed cells, cell area, utilization
+     - 96,450, 15,337.6 um2, 66.46%
+     - 95,963, 15,260.2 um2, 66.34%
+     - 97,238, 15,426.2 um2, 66.61%
+     - 96,696, 15,344.9 um2, 66.47%
+   * - signal wire
+     - 920,871 um
+     - 917,389 um
+     - 946,731 um
+     - 942,387 um
+   * - SLVT share
+     - 12.6%
+     - 8.1%
+     - 12.9%
+     - 8.5%
+   * - hold cells (census)
+     - 3,831
+     - 3,938
+     - 3,845
+     - 3,944
+   * - DRC markers of stock rules, 131 of 651 windows
+     - 105,007
+     - 106,238
+     - 105,848
+     - 106,909
+   * - frozen: added, removed, resized, moved; nets rerouted
+     -
+     -
+     - 872, 84, 65, 173; 1,913
+     - 816, 83, 62, 251; 2,088
+
+R11 and E11 come from the recording run at e44ddc3 (Closure layout R11 and ECO
+layout E11 above). Memory power is the Liberty's 89.6 mW plus the 54.0 mW that
+the ``[power]`` table adds to the 34 memories of 256x64 and the three of
+256x32. With that power the worst drop of both layouts lies at
+``u_seam.u_prev_disp.u_ram`` on ``VSS`` (1.58%, 11.0 mV) and, on ``VDD``, at a
+cell near the south edge (1.41%, 9.85 mV on R14), within the 3% a rail.
+
+Hold repair inserted 4,092 cells on R14 (2,908 behind the tree and 1,184 on the
+global routes, none in the mending stage), against 4,071 on R11. The worst
+hold end at FF is a scan input on both layouts: on R14 a link inside
+aggregation tile 0 (+9.0 ps), on E14 the link from ``u_agg.threshold[7]`` to
+``u_census.cen_grad[0]`` that the late change's stitching added (+3.9 ps). The
+flow's own report read that end at +6.5 ps. The worst setup paths at SS run
+from ``in_valid`` to ``u_frame.beat_pixel[12]`` (R14) and from ``out_ready``
+to the output queue's head (E14).
+
+``rtl`` proves 61,274 of 61,275 compare points on R14 and 61,451 of 61,452 on
+E14, and ``u_select.ratio[10]`` rests on 20,000 random cycles on both.
+``mutants`` drew the same four survivors as before on both (21, 95, 98, 99),
+29 of 30 and 17 of 20 caught. Coverage is 99.8% of lines and 99.5% of branches,
+and the 24 gate-level runs passed on each layout. ``antenna`` is not
+applicable, as the kit has no antenna rules.
+
+The own checks passed on both layouts: the routed clock reports (R14 ``clk``
+300.4 to 344.9 ps with 44.5 ps of skew, E14 301.8 to 346.7 ps with 44.9 ps),
+the constant and unread-logic check (0 and 0), scan shift through all 16
+chains and the four-state reset run, the SLVT share, the supply sources, both
+equivalence checks, the hand-off check (13 of 13 on each set), ``make tall``
+and ``make tall-bank1`` (0 mismatches) with ``make tall-bank1-bad`` (884,844
+mismatches), ``make reg-reset-bad`` (acknowledge at edge 11, 1,137 output
+mismatches), the commit-order probe (1, 1, 4, 6 and 3 resets in its five
+states), the array-bound proofs and their failing copies, the ECO's own mutant
+run (33 of 44 caught, every survivor examined) and its path trace (1,532 nets,
+worst setup 6.9 ps at SS, worst hold 6.5 ps at FF). The functional-mode timing
+of ``scan_out`` passed on both:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Worst setup, SS
+     - Worst hold, SS
+     - Worst hold, FF
+   * - R14
+     - +242.1 ps
+     - +167.8 ps
+     - +81.7 ps
+   * - E14
+     - +230.1 ps
+     - +117.1 ps
+     - +49.9 ps
+
+``make scan-out-timing-bad`` failed as it must (15 of 32 checks, worst setup
+-547.9 ps). TT was not run.
