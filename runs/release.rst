@@ -1,6 +1,55 @@
 Release runs
 ============
 
+Release 1.2
+-----------
+
+Release 1.2 is commit 6d7fc78. Its release run was ``make signoff
+SIGNOFF_FLAGS=--release`` in a clean clone of that commit beside the project's
+locked limits, with an empty build folder and an empty home folder (``env -i``
+with only ``PATH``, ``HOME``, ``PYTHON_EXE``, ``FLOW_HOME``,
+``QT_QPA_PLATFORM`` and ``TMPDIR`` set). It rebuilt synthesis, both layouts,
+every own check and the hand-off views of both sets, and ran both whole
+sign-off runs side by side with the release bars. A rehearsal of ``.ci/run``
+ran beside it on the same machine, and while both were running the kernel
+stopped the ECO run for want of memory, part way through its checks. The
+closure run completed, and the run exited with the error of the ECO run after
+62 minutes 42 seconds. In the same build, ``make signoff-eco
+SIGNOFF_FLAGS=--release SIGNOFF_JOBS=7`` then ran the ECO's own mutant run,
+its whole sign-off run with the release bars and its path trace again, on the
+machine alone, followed by the hand-off figures of both sets, which end
+``make signoff``. It exited 0 after 48 minutes 40 seconds.
+
+.. code-block:: text
+
+   SIGNOFF PASS eboli_seam: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS eboli_seam_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Nothing was open: ``signoff/pending`` does not exist, and ``lock`` and
+``record`` passed in both runs, the latter against the figures of the recording
+runs at commit 6c3a969. The DEFs of R14 and E14 have the SHA-256 8954a04963dd
+and a1f46a2b7c28, the same as in the recording runs. Every own check passed:
+the routed clock reports (R14 300.4 to 344.9 ps and 44.5 ps of skew, E14 301.8
+to 346.7 ps and 44.9 ps), the constant and unread-logic check (0 and 0 on
+both), scan shift through all 16 chains and the four-state reset run on both
+netlists, the SLVT share (8.1% and 8.5%), the supply sources, the equivalence
+of both routed netlists with their RTL, the hand-off check (13 of 13 on each
+set), ``make tall``, ``make tall-bank1`` and ``make tall-bank1-bad``, ``make
+reg-reset-bad``, the commit-order probe, the array-bound proofs and their
+failing copies, and the ECO's own mutant run (33 of 44 caught, every survivor
+examined) and path trace (1,532 nets, worst setup 6.9 ps at SS, worst hold
+6.5 ps at FF).
+
+Every figure of both reports (report.json) equals the recording run's, so
+every figure of the README's table holds and the README needed no change of
+figures. The hand-off views of the release run are equal byte for byte to
+those of the recording run, with the manifests 3515ff35fcb8 (closure) and
+75ed58c6a4dc (ECO) by SHA-256.
+
+On the same commit, ``.ci/run`` passed in 37 minutes with an empty build and
+home folder, and rebuilt both DEFs with the same SHA-256.
+
+
 Release 1.1
 -----------
 
